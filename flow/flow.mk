@@ -14,11 +14,11 @@ SDC_FILES = $(FUNC_SDC) $(SHIFT_SDC) constraints/eyrie_frm_boundary.sdc
 define run_stage
 	@mkdir -p $(LOG_DIR)
 	@echo "stage $(2)"
-	@start=$$(date +%s); $(PNR) $(1) > $(LOG_DIR)/$(2).log 2>&1 || { tail -40 $(LOG_DIR)/$(2).log; exit 1; }; \
+	@start=$$(date +%s); $(3) $(PNR) $(1) > $(LOG_DIR)/$(2).log 2>&1 || { tail -40 $(LOG_DIR)/$(2).log; exit 1; }; \
 	  echo "stage $(2): $$(( $$(date +%s) - start )) s" | tee $(LOG_DIR)/$(2).time
 endef
 
-.PHONY: views synth floorplan pdn scan place stitch dpl
+.PHONY: views synth floorplan pdn scan place stitch dpl cts grt drt final
 
 # SRAM views
 views: $(SRAM_VIEWS)
@@ -66,6 +66,38 @@ $(FLOW_DIR)/6_stitch.odb: $(FLOW_DIR)/5_place.odb flow/scan_stitch.tcl
 dpl: $(FLOW_DIR)/7_dpl.odb
 $(FLOW_DIR)/7_dpl.odb: $(FLOW_DIR)/6_stitch.odb flow/detail_place.tcl
 	$(call run_stage,flow/detail_place.tcl,7_dpl)
+
+# clock trees, and repair in each mode behind them
+cts: $(FLOW_DIR)/9_cts.odb
+$(FLOW_DIR)/8_cts.odb: $(FLOW_DIR)/7_dpl.odb flow/cts.tcl
+	$(call run_stage,flow/cts.tcl,8_cts)
+
+$(FLOW_DIR)/9_cts_func.odb: $(FLOW_DIR)/8_cts.odb flow/cts_repair.tcl
+	$(call run_stage,flow/cts_repair.tcl,9_cts_func,MODE=func STAGE_IN=8_cts STAGE_OUT=9_cts_func)
+
+$(FLOW_DIR)/9_cts.odb: $(FLOW_DIR)/9_cts_func.odb flow/cts_repair.tcl
+	$(call run_stage,flow/cts_repair.tcl,9_cts,MODE=shift STAGE_IN=9_cts_func STAGE_OUT=9_cts)
+
+# routing
+grt: $(FLOW_DIR)/10_grt.odb
+$(FLOW_DIR)/10_grt.odb: $(FLOW_DIR)/9_cts.odb flow/global_route.tcl
+	$(call run_stage,flow/global_route.tcl,10_grt)
+
+drt: $(FLOW_DIR)/11_drt.odb
+$(FLOW_DIR)/11_drt.odb: $(FLOW_DIR)/10_grt.odb flow/detail_route.tcl
+	$(call run_stage,flow/detail_route.tcl,11_drt)
+
+# fill, final views and the GDS
+FINAL_DIR = $(FLOW_DIR)/final
+final: $(FINAL_DIR)/$(DESIGN_NAME).gds
+$(FINAL_DIR)/$(DESIGN_NAME).odb: $(FLOW_DIR)/11_drt.odb flow/final.tcl
+	$(call run_stage,flow/final.tcl,12_final)
+
+$(FINAL_DIR)/$(DESIGN_NAME).gds: $(FINAL_DIR)/$(DESIGN_NAME).odb flow/gds.py
+	@echo "stage 13_gds"
+	@eval "$$(tclsh flow/export_settings.tcl)"; FINAL_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def FINAL_GDS=$@ \
+	  klayout -zz -r flow/gds.py > $(LOG_DIR)/13_gds.log 2>&1 || { tail -20 $(LOG_DIR)/13_gds.log; exit 1; }
+	@tail -1 $(LOG_DIR)/13_gds.log
 
 .PHONY: FORCE
 FORCE:

@@ -8,6 +8,73 @@ read_sdc constraints/eyrie_frm_func.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+proc find_inst {pattern} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      return $inst
+    }
+  }
+  error "place: no instance matches $pattern"
+}
+
+# First free run of sites in the row at y from x on, clear of the taps.
+proc free_site {x y width} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] != $y} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+    while {1} {
+      set clear 1
+      foreach inst [$block getInsts] {
+        set other [$inst getBBox]
+        if {[$inst isPlaced] && [$other yMin] < $y + [$box dy] && [$other yMax] > $y &&
+            [$other xMin] < $x + $width && [$other xMax] > $x} {
+          set clear 0
+          set x [expr {[$box xMin] + (([$other xMax] - [$box xMin] + $site - 1) / $site) * $site}]
+          break
+        }
+      }
+      if {$clear} {
+        return $x
+      }
+    }
+  }
+  error "place: no row at y = $y"
+}
+
+# clock roots
+# The clk_sys mux, the clk_cfg divider, its buffer and the clk_cfg mux sit
+# together under the clk_sys pin, so that clk_cfg starts at the clk_sys root
+# and not at a leaf of the balanced tree. They are fixed and keep their sizes.
+set pin_box [[$block findBTerm clk_sys] getBBox]
+set root_x [expr {[$pin_box xMin] - 20 * $micron}]
+set rows [lsort -integer -decreasing [lmap row [$block getRows] { [$row getBBox] yMin }]]
+set root_y [lindex $rows 2]
+set root_cells {u_clkrst/u_mux_sys/u_cell u_clkrst/divider_q* u_clkrst/u_cfg_buf u_clkrst/u_mux_cfg/u_cell}
+foreach pattern $root_cells {
+  set inst [find_inst $pattern]
+  set x [free_site $root_x $root_y [[$inst getMaster] getWidth]]
+  $inst setOrient R0
+  $inst setLocation $x $root_y
+  $inst setPlacementStatus FIRM
+  if {[$inst findITerm Q] eq "NULL"} {
+    set_dont_touch [get_cells [string map {\\ {}} [$inst getName]]]
+  }
+  set root_x [expr {$x + [[$inst getMaster] getWidth]}]
+  puts "place: [$inst getName] at [expr {$x / double($micron)}] [expr {$root_y / double($micron)}]"
+}
+foreach pattern {u_clkrst/u_mux_tx/u_cell u_clkrst/u_mux_rx/u_cell} {
+  set_dont_touch [get_cells $pattern]
+}
+
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
 estimate_parasitics -placement

@@ -11,6 +11,7 @@ set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/sky130hd
 set ::env(TECH_LEF) $::env(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 set ::env(SC_LEF) $::env(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 set ::env(SLOW_LIB_FILES) $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set ::env(FAST_LIB_FILES) $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set ::env(PLACE_SITE) unithd
 set ::env(TAP_CELL_NAME) sky130_fd_sc_hd__tapvpwrvgnd_1
 set ::env(TIE_CELL) sky130_fd_sc_hd__conb_1
@@ -78,3 +79,26 @@ set ::env(PLACE_SEED) 1
 
 # detailed placement
 set ::env(TIE_PADDING) 1
+
+# clock tree
+set ::env(CTS_ROOT_BUFFER) sky130_fd_sc_hd__clkbuf_16
+set ::env(CTS_MAX_SKEW) 0.3
+set ::env(CTS_BUFFERS) {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set ::env(CTS_MAX_SLEW) 0.35
+
+# repair behind the tree
+set ::env(SETUP_MARGIN) 0.05
+set ::env(HOLD_MARGIN) 0.05
+
+# global route
+set ::env(GRT_LAYER_ADJUSTMENTS) {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set ::env(ANTENNA_MARGIN) 30
+
+# detailed route
+set ::env(ROUTE_SEED) 1
+
+# fill and views
+set ::env(FILL_CELLS) {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set ::env(SC_GDS) $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+set ::env(SRAM_GDS) $::env(SRAM_KIT_DIR)/gds/$::env(SRAM_CELL).gds
+set ::env(KLAYOUT_TECH) $::env(PLATFORM_DIR)/sky130hd.lyt

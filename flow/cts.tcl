@@ -1,0 +1,26 @@
+# Clock trees
+source flow/settings.tcl
+set flow_dir $::env(FLOW_DIR)
+
+read_db $flow_dir/7_dpl.odb
+source flow/libraries.tcl
+read_sdc constraints/eyrie_frm_func.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# scan_clk joins the functional clocks here, so that its trunk to the four
+# root muxes is built and balanced with the trees. Mode func holds it off by
+# case analysis, which is lifted for this step alone.
+unset_case_analysis [get_ports scan_clk]
+unset_case_analysis [get_ports test_mode]
+create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+
+set_placement_padding -masters $::env(TIE_CELL) -left $::env(TIE_PADDING) -right $::env(TIE_PADDING)
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW)
+detailed_placement
+check_placement -verbose
+global_connect
+
+write_db $flow_dir/8_cts.odb
