@@ -14,6 +14,12 @@ PNR = $(PNR_TOOL) -exit -no_splash
 # EQUIV_CHECK NETLIST FILE_LIST STAGES_DIR FOLDER
 EQUIV_CHECK = python3 tools/equiv_check.py
 
+# simulation in four states, failing on $error: $(call SIMULATE,TOP,FILES,INCLUDE_DIRS)
+SIM_TOOL = poppy
+SIMULATE = $(SIM_TOOL) sim --timescale 1ns/1ps --threads 8 --build-threads 8 $(addprefix -I,$(3)) --top $(1) $(2)
+# the kit's cell models, functional and without timing, under RTL or a netlist
+SIM_CELL_OPTIONS = -nospecify -DFUNCTIONAL -DUNIT_DELAY=
+
 # every tool that the flow calls must be installed
 .PHONY: tools-check
 tools-check:
