@@ -5,6 +5,10 @@ include tools/tools.mk
 # layout flow through detailed placement, with its checks
 include flow/flow.mk
 
+# own checks on the layout and its netlist
+include scripts/checks.mk
+include scripts/sim.mk
+
 # sign-off checks on the sources alone
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
 SIGNOFF_JOBS ?= 8
