@@ -1,0 +1,80 @@
+# Clock, utilization and clock slew checks of a layout, with their tests on damaged copies
+
+CHECK_LAYOUT ?= $(FLOW_DIR)/final/$(DESIGN_NAME).odb
+# A SPEF of the layout, if one is named, replaces the estimated parasitics.
+CHECK_SPEF ?=
+CHECK_LOG_DIR ?= $(LOG_DIR)
+CHECK_ENV = CHECK_LAYOUT=$(CHECK_LAYOUT) CHECK_SPEF=$(CHECK_SPEF)
+
+# One session for each corner and mode, since a generated clock's latency
+# mixes the corners where several are loaded. Every session must end clean.
+# $(call clock_sessions,SCRIPT,LOG,CHECK)
+define clock_sessions
+	@mkdir -p $(CHECK_LOG_DIR)
+	@failed=0; \
+	for corner in slow fast; do for mode in func shift; do \
+	  log=$(CHECK_LOG_DIR)/$(2)_$${corner}_$${mode}.log; \
+	  CORNER=$$corner MODE=$$mode $(CHECK_ENV) $(PNR) $(1) > $$log 2>&1; status=$$?; \
+	  echo "$(3), corner $$corner, mode $$mode"; \
+	  grep -E '^(parasitics|clock|scan_clk|fault|  over)' $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^$(3): clean' $$log; then \
+	    grep '^Error' $$log || tail -5 $$log; failed=1; \
+	  fi; \
+	done; done; \
+	exit $$failed
+endef
+
+# The check must fail on the damaged copy, end with its count of faults and
+# report every fault that the damage file expects, as the start of a line.
+# $(call damaged_session,SCRIPT,DAMAGE,LOG,CHECK)
+define damaged_session
+	@mkdir -p $(CHECK_LOG_DIR)
+	@grep -q '^# expect: ' $(2) || { echo "$(2) expects no fault"; exit 1; }
+	@if CHECK_DAMAGE=$(2) CORNER=slow MODE=func $(CHECK_ENV) $(PNR) $(1) > $(3) 2>&1; then \
+	  echo "$(4) passed a damaged layout"; exit 1; fi
+	@grep -q '^Error: $(notdir $(1)).*$(4): [0-9]* faults' $(3) \
+	  || { echo "$(4) did not end with its faults"; tail -5 $(3); exit 1; }
+	@sed -n 's/^# expect: //p' $(2) | while read -r expected; do \
+	  awk -v line="fault: $$expected" 'index($$0, line) == 1 {found = 1} END {exit !found}' $(3) \
+	    || { echo "$(4) missed: $$expected"; exit 1; }; \
+	done
+	@echo "$(4): fails on $(2) as expected"
+endef
+
+CLOCK_SCRIPTS = scripts/check_clock_session.tcl flow/settings.tcl $(SDC_FILES)
+
+.PHONY: layout-checks test-layout-checks
+layout-checks: check-clocks check-utilization check-clock-slew
+test-layout-checks: test-check-clocks test-check-utilization test-check-clock-slew
+
+# skew and insertion delay of the functional clocks, and the scan_clk trees
+.PHONY: check-clocks test-check-clocks
+check-clocks: $(CHECK_LAYOUT) scripts/check_clocks.tcl $(CLOCK_SCRIPTS)
+	$(call clock_sessions,scripts/check_clocks.tcl,check_clocks,clock check)
+
+CLOCKS_DAMAGE = tests/cases/clocks_damage.tcl
+test-check-clocks: $(CHECK_LAYOUT) scripts/check_clocks.tcl $(CLOCK_SCRIPTS) $(CLOCKS_DAMAGE)
+	$(call damaged_session,scripts/check_clocks.tcl,$(CLOCKS_DAMAGE),$(CHECK_LOG_DIR)/check_clocks_damage.log,clock check)
+
+# utilization of cells, taps and SRAMs over the core
+.PHONY: check-utilization test-check-utilization
+check-utilization: $(CHECK_LAYOUT) scripts/check_utilization.tcl
+	@mkdir -p $(CHECK_LOG_DIR)
+	@$(CHECK_ENV) $(PNR) scripts/check_utilization.tcl > $(CHECK_LOG_DIR)/check_utilization.log 2>&1 \
+	  || { grep -E '^fault|^Error' $(CHECK_LOG_DIR)/check_utilization.log || tail -5 $(CHECK_LOG_DIR)/check_utilization.log; exit 1; }
+	@grep -q '^utilization check: clean' $(CHECK_LOG_DIR)/check_utilization.log \
+	  || { echo "utilization check did not finish"; exit 1; }
+	@grep -E '^(standard cells|SRAMs|fill|core|utilization)' $(CHECK_LOG_DIR)/check_utilization.log
+
+UTILIZATION_DAMAGE = tests/cases/utilization_damage.tcl
+test-check-utilization: $(CHECK_LAYOUT) scripts/check_utilization.tcl $(UTILIZATION_DAMAGE)
+	$(call damaged_session,scripts/check_utilization.tcl,$(UTILIZATION_DAMAGE),$(CHECK_LOG_DIR)/check_utilization_damage.log,utilization check)
+
+# slew at every pin of the clock trees
+.PHONY: check-clock-slew test-check-clock-slew
+check-clock-slew: $(CHECK_LAYOUT) scripts/check_clock_slew.tcl $(CLOCK_SCRIPTS)
+	$(call clock_sessions,scripts/check_clock_slew.tcl,check_clock_slew,clock slew check)
+
+CLOCK_SLEW_DAMAGE = tests/cases/clock_slew_damage.tcl
+test-check-clock-slew: $(CHECK_LAYOUT) scripts/check_clock_slew.tcl $(CLOCK_SCRIPTS) $(CLOCK_SLEW_DAMAGE)
+	$(call damaged_session,scripts/check_clock_slew.tcl,$(CLOCK_SLEW_DAMAGE),$(CHECK_LOG_DIR)/check_clock_slew_damage.log,clock slew check)
