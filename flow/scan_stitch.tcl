@@ -198,7 +198,7 @@ foreach chain $chains {
         [$latch findITerm GATE] connect [[$source findITerm CLK_N] getNet]
       }
       [$latch findITerm D] connect $feed
-      set feed [odb::dbNet_create $block scan_lockup_$lockups]
+      set feed [odb::dbNet_create $block scan_lockup_${lockups}_q]
       [$latch findITerm Q] connect $feed
       place_beside $latch $previous
       incr lockups

@@ -83,8 +83,8 @@ set ::env(TIE_PADDING) 1
 # clock tree
 set ::env(CTS_ROOT_BUFFER) sky130_fd_sc_hd__clkbuf_16
 set ::env(CTS_MAX_SKEW) 0.3
-set ::env(CTS_BUFFERS) {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set ::env(CTS_MAX_SLEW) 0.35
+set ::env(CTS_BUFFERS) {sky130_fd_sc_hd__clkbuf_16}
+set ::env(CTS_MAX_SLEW) 0.25
 
 # repair behind the tree
 set ::env(SETUP_MARGIN) 0.05
