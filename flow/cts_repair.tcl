@@ -15,7 +15,7 @@ set_placement_padding -masters $::env(TIE_CELL) -left $::env(TIE_PADDING) -right
 
 estimate_parasitics -placement
 if {$mode eq "func"} {
-  repair_design
+  repair_design -case_ports
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

@@ -11,7 +11,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # The chains loaded every flop output once more and added latches and
 # buffers, so slew and load are repaired again before legalization.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 
 # A tie cell that abuts some cells breaks the n-well rule npc.2 in this kit,
 # so it keeps a site free on each side.

@@ -24,7 +24,7 @@ estimate_parasitics -global_routing
 
 # timing on the routed estimate
 global_route -start_incremental
-repair_design
+repair_design -case_ports
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

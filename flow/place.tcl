@@ -75,6 +75,12 @@ foreach pattern {u_clkrst/u_mux_tx/u_cell u_clkrst/u_mux_rx/u_cell} {
   set_dont_touch [get_cells $pattern]
 }
 
+# port buffers
+# Every port that switches meets a buffer of its own beside its pin. Clock
+# and static ports are left out here; the clock trees and repair_design
+# -case_ports serve them.
+buffer_ports -inputs -outputs
+
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
 estimate_parasitics -placement

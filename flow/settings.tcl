@@ -84,7 +84,7 @@ set ::env(TIE_PADDING) 1
 set ::env(CTS_ROOT_BUFFER) sky130_fd_sc_hd__clkbuf_16
 set ::env(CTS_MAX_SKEW) 0.3
 set ::env(CTS_BUFFERS) {sky130_fd_sc_hd__clkbuf_16}
-set ::env(CTS_MAX_SLEW) 0.25
+set ::env(CTS_MAX_SLEW) 0.18
 
 # repair behind the tree
 set ::env(SETUP_MARGIN) 0.05
