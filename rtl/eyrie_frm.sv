@@ -75,6 +75,9 @@ module eyrie_frm (
 
   import frm_pkg::*;
 
+  // receive descriptor queue entries
+  localparam int unsigned RX_DESC_DEPTH = 64;
+
   // clock roots and domain resets
   logic clk_sys_root;
   logic clk_cfg_root;
@@ -255,7 +258,7 @@ module eyrie_frm (
     .flush_frames     (tx_flush_frames)
   );
 
-  frm_rx_path u_rx (
+  frm_rx_path #(.DESC_DEPTH(RX_DESC_DEPTH)) u_rx (
     .clk_sys               (clk_sys_root),
     .sys_rst_n             (sys_rst_n),
     .clk_rx                (clk_rx_root),

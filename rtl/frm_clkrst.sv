@@ -34,6 +34,11 @@ module frm_clkrst (
   output logic cfg_phase
 );
 
+  import frm_pkg::*;
+
+  localparam int unsigned RX_LOSS_HOLD = 2 * SOFT_RESET_CFG_CYCLES;
+  localparam int unsigned RX_LOSS_WIDTH = $clog2(RX_LOSS_HOLD);
+
   logic cfg_clock_enable;
   logic sys_port_rst_n;
   logic rx_port_rst_n;
@@ -45,6 +50,8 @@ module frm_clkrst (
   logic sys_request_n;
   logic tx_request_n;
   logic rx_loss_q;
+  logic [RX_LOSS_WIDTH-1:0] rx_loss_count_q;
+  logic rx_loss_done;
   logic rx_request_n;
 
   // clk_sys root
@@ -191,16 +198,27 @@ module frm_clkrst (
     .rst_n_out (rx_port_rst_n)
   );
 
-  // The loss request is a flop, so the asynchronous clear that it drives never
-  // sees a glitch from the two signals that set it. It holds while the clock
-  // is lost, even if the receive side leaves its drained state.
+  // The loss reset starts when the receive buffer reports its drain done,
+  // even if clk_rx has returned by then, and lasts while the clock is lost
+  // and for the minimum reset length after. The drained flag falls a few
+  // cycles after the clock returns, well inside that hold, so one loss gives
+  // one reset. The request is a flop, so the asynchronous clear that it
+  // drives never sees a glitch.
   always_ff @(posedge clk_sys_root or negedge sys_port_rst_n) begin
     if (!sys_port_rst_n) begin
       rx_loss_q <= 1'b0;
+      rx_loss_count_q <= '0;
     end else begin
-      rx_loss_q <= rx_clock_lost & (rx_loss_q | rx_drained);
+      rx_loss_q <= rx_drained | (rx_loss_q & (rx_clock_lost | !rx_loss_done));
+      if (!rx_loss_q || rx_clock_lost) begin
+        rx_loss_count_q <= '0;
+      end else if (!rx_loss_done) begin
+        rx_loss_count_q <= rx_loss_count_q + 1'b1;
+      end
     end
   end
+
+  assign rx_loss_done = rx_loss_count_q == RX_LOSS_WIDTH'(RX_LOSS_HOLD - 1);
 
   assign rx_request_n = rst_rx_n & ~soft_reset_rx & ~rx_loss_q;
 

@@ -166,6 +166,21 @@ module frm_rx_buffer (
 
   assign clear = !rx_running;
 
+  // A declared loss is held until the unit has been cleared, because clk_rx
+  // can return before the drain ends and the drain must still finish.
+  logic loss_q;
+  logic lost;
+
+  always_ff @(posedge clk_sys or negedge rst_n) begin
+    if (!rst_n) begin
+      loss_q <= 1'b0;
+    end else begin
+      loss_q <= rx_clock_lost | (loss_q & !clear);
+    end
+  end
+
+  assign lost = rx_clock_lost | loss_q;
+
   always_ff @(posedge clk_sys or negedge rst_n) begin
     if (!rst_n) begin
       sys_ready_q <= 1'b0;
@@ -191,7 +206,7 @@ module frm_rx_buffer (
     .sync_out (desc_write_gray_sys)
   );
 
-  // copies of the write pointers, frozen while clk_rx is lost
+  // copies of the write pointers, frozen from a loss until the clear
   logic [9:0] write_seen_q;
   logic [4:0] desc_write_seen_q;
 
@@ -202,7 +217,7 @@ module frm_rx_buffer (
     end else if (clear) begin
       write_seen_q <= '0;
       desc_write_seen_q <= '0;
-    end else if (!rx_clock_lost) begin
+    end else if (!lost) begin
       write_seen_q <= from_gray10(write_gray_sys);
       desc_write_seen_q <= from_gray5(desc_write_gray_sys);
     end
@@ -231,7 +246,7 @@ module frm_rx_buffer (
 
   assign desc_ready = desc_write_seen_q != desc_read_pointer_q;
   assign start_released = !reading_q & desc_ready;
-  assign start_partial = !reading_q & !desc_ready & rx_clock_lost & (write_seen_q != read_pointer_q);
+  assign start_partial = !reading_q & !desc_ready & lost & (write_seen_q != read_pointer_q);
   assign read_enable = reading_q & (remaining_q != '0);
   assign finish = reading_q & (remaining_q == '0);
 
@@ -365,7 +380,7 @@ module frm_rx_buffer (
   // flush lets delineation pass on the word it holds
   logic rx_drained_q;
 
-  assign flush = rx_clock_lost & !reading_q & !desc_ready & (write_seen_q == read_pointer_q) & (requested_q == '0);
+  assign flush = lost & !reading_q & !desc_ready & (write_seen_q == read_pointer_q) & (requested_q == '0);
 
   always_ff @(posedge clk_sys or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,6 +1,7 @@
 // GFP delineation over the stored codewords, one 64-bit word a cycle. A word is
-// held until the next one arrives, and then every byte offset of the pair is
-// checked for a core header; the eight results with their next-header places
+// held until the next one arrives, or until the input pauses if its checks
+// need nothing of the next. Every byte offset of the pair is then checked
+// for a core header; the eight results with their next-header places
 // are registered so that the header pointer in PRESYNC and SYNC only selects
 // one of them. The output marks the payload-area lanes of client frames, the
 // start of each payload area and the result of every expected header.
@@ -25,6 +26,7 @@ module frm_rx_delin (
   output logic        out_bad,
   output logic        out_hdr_check,
   output logic        out_hdr_ok,
+  output logic        out_pending,
 
   output logic        rx_sync,
   output logic        cnt_sync_loss,
@@ -61,27 +63,41 @@ module frm_rx_delin (
   // held word. At the end of a drain, flush passes it on without a
   // successor and then one empty word, which carries a frame start that
   // would have fallen into the next word.
+  //
+  // When the input pauses, a word whose checks need nothing of its successor
+  // is passed on early, so that a frame confirmed in it is not held. The
+  // empty word behind it then waits for a flush, and the next word drops it.
+  // If the early word ends on an idle whose second header crosses into the
+  // next word, the empty word is a recheck instead. It goes out with the
+  // next word as its successor, and only that second header is checked.
   logic        cur_valid_q;
   logic        cur_empty_q;
+  logic        recheck_q;
   logic [63:0] cur_data_q;
   logic        cur_bad_q;
+  logic        pass_early;
+  logic        early_split;
   logic        advance;
 
-  assign advance = cur_valid_q & (in_valid | flush);
+  assign advance = cur_valid_q & ((in_valid & (!cur_empty_q | recheck_q)) | flush | pass_early);
 
   always_ff @(posedge clk_sys or negedge rst_n) begin
     if (!rst_n) begin
       cur_valid_q <= 1'b0;
       cur_empty_q <= 1'b0;
+      recheck_q <= 1'b0;
     end else if (clear) begin
       cur_valid_q <= 1'b0;
       cur_empty_q <= 1'b0;
+      recheck_q <= 1'b0;
     end else if (in_valid) begin
       cur_valid_q <= 1'b1;
       cur_empty_q <= 1'b0;
+      recheck_q <= 1'b0;
     end else if (advance) begin
       cur_valid_q <= !cur_empty_q;
       cur_empty_q <= 1'b1;
+      recheck_q <= pass_early & early_split;
     end
   end
 
@@ -120,19 +136,30 @@ module frm_rx_delin (
     assign position[lane] = {1'b0, pli[lane]} + 17'(lane) - 17'd4;
   end
 
-  // an idle frame at offsets 0 to 3 puts a second header in the same word
+  // An idle frame at offsets 0 to 3 puts a second header in the same word.
+  // Without a successor, an idle at offsets 1 to 3 is split: it is checked
+  // alone, and the next header is expected at lane + 4 of this same word
+  // (skip zero, and its PLI of zero already gives that lane).
   logic [3:0]  check_pair;
+  logic [3:0]  check_split;
   logic [7:0]  check_ok;
   logic [7:0]  check_client;
   logic [13:0] check_skip [8];
   logic [2:0]  check_lane [8];
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_chain
-    if (lane < 4) begin : g_low
+    if (lane == 0) begin : g_first
+      assign check_split[lane] = 1'b0;
       assign check_pair[lane] = header_valid[lane] & pli_idle[lane];
+    end else if (lane < 4) begin : g_split
+      assign check_split[lane] = header_valid[lane] & pli_idle[lane] & !in_valid;
+      assign check_pair[lane] = header_valid[lane] & pli_idle[lane] & in_valid;
+    end
+
+    if (lane < 4) begin : g_low
       assign check_ok[lane] = header_valid[lane] & (!check_pair[lane] | header_valid[lane+4]);
       assign check_client[lane] = check_ok[lane] & !(check_pair[lane] ? pli_idle[lane+4] : pli_idle[lane]);
-      assign check_skip[lane] = check_pair[lane] ? position[lane+4][16:3] : position[lane][16:3];
+      assign check_skip[lane] = check_split[lane] ? 14'd0 : check_pair[lane] ? position[lane+4][16:3] : position[lane][16:3];
       assign check_lane[lane] = check_pair[lane] ? position[lane+4][2:0] : position[lane][2:0];
     end else begin : g_high
       assign check_ok[lane] = header_valid[lane];
@@ -161,6 +188,7 @@ module frm_rx_delin (
   logic        b_valid_q;
   logic        b_last_q;
   logic        b_empty_q;
+  logic        b_recheck_q;
   logic [63:0] b_data_q;
   logic [7:0]  b_next_byte_q;
   logic        b_bad_q;
@@ -185,6 +213,7 @@ module frm_rx_delin (
   always_ff @(posedge clk_sys) begin
     b_last_q <= !in_valid;
     b_empty_q <= cur_empty_q;
+    b_recheck_q <= recheck_q;
     b_data_q <= cur_data_q;
     b_next_byte_q <= in_data[7:0];
     b_bad_q <= cur_bad_q;
@@ -213,7 +242,6 @@ module frm_rx_delin (
   logic [2:0]  lane;
   logic        here;
   logic        unknown_first;
-  logic        unknown_second;
   logic        checked;
   logic        select_valid;
   logic        select_ok;
@@ -233,8 +261,24 @@ module frm_rx_delin (
   logic [7:0]  lanes;
 
   assign hunting = state_q == HUNT;
+
+  // The held word can go without its successor once the word before has
+  // left the check stage and the header it needs lies wholly in it: in HUNT
+  // a valid one at offsets 0 to 4, otherwise none expected in this word or
+  // one expected at offsets 0 to 4.
+  logic       expect_here;
+  logic       expect_inside;
+  logic [2:0] early_lane;
+
+  assign expect_here = skip_q == '0;
+  assign expect_inside = !expect_lane_q[2] | (expect_lane_q[1:0] == 2'b00);
+  assign early_lane = hunting ? hunt_lane : expect_lane_q;
+  assign early_split = !early_lane[2] & check_split[early_lane[1:0]] & (hunting | expect_here);
+  assign pass_early = cur_valid_q & !cur_empty_q & !in_valid & !b_valid_q & (hunting ? hunt_found : (!expect_here | expect_inside));
+
+  // a recheck word is checked at the expected header only, never hunted
   assign lane = hunting ? b_hunt_lane_q : expect_lane_q;
-  assign here = (hunting ? b_hunt_found_q : (skip_q == '0)) & !b_empty_q;
+  assign here = hunting ? (b_hunt_found_q & !b_empty_q) : (expect_here & (!b_empty_q | b_recheck_q));
   assign select_valid = b_valid_header_q[lane];
   assign select_ok = b_ok_q[lane];
   assign select_client = b_client_q[lane];
@@ -242,7 +286,6 @@ module frm_rx_delin (
 
   // in the last word of a drain a header that reaches past it is not checked
   assign unknown_first = b_last_q & lane[2] & (lane[1:0] != 2'b00);
-  assign unknown_second = b_last_q & select_pair & (lane[1:0] != 2'b00);
   assign checked = here & !unknown_first;
 
   // the last header checked in this word, at lane + 4 after an idle pair
@@ -255,7 +298,7 @@ module frm_rx_delin (
   assign start_here = checked & select_client & !final_lane[2];
   assign start_next = checked & select_client & final_lane[2];
 
-  assign sync_lost = checked & !select_ok & !unknown_second & ((state_q == SYNC) | ((state_q == PRESYNC) & select_valid));
+  assign sync_lost = checked & !select_ok & ((state_q == SYNC) | ((state_q == PRESYNC) & select_valid));
 
   always_comb begin
     if (!checked) begin
@@ -369,6 +412,7 @@ module frm_rx_delin (
   assign out_bad = out_bad_q;
   assign out_hdr_check = out_hdr_check_q;
   assign out_hdr_ok = out_hdr_ok_q;
+  assign out_pending = pending_q;
   assign rx_sync = state_q == SYNC;
   assign cnt_sync_loss = cnt_sync_loss_q;
   assign busy = cur_valid_q | b_valid_q | out_valid_q;

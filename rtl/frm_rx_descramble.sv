@@ -19,6 +19,7 @@ module frm_rx_descramble (
   input  logic        in_bad,
   input  logic        in_hdr_check,
   input  logic        in_hdr_ok,
+  input  logic        in_pending,
 
   output logic        pay_valid,
   output logic [63:0] pay_data,
@@ -31,6 +32,7 @@ module frm_rx_descramble (
   output logic        hdr_check,
   output logic        hdr_ok,
   output logic        pay_abort,
+  output logic        pay_abort_pending,
   output logic        busy
 );
 
@@ -154,6 +156,7 @@ module frm_rx_descramble (
   logic        hdr_ok_q;
   logic        clear_q;
   logic        pay_abort_q;
+  logic        pay_abort_pending_q;
   logic        live;
 
   assign live = s1_valid_q & !clear;
@@ -166,6 +169,7 @@ module frm_rx_descramble (
       hdr_check_q <= 1'b0;
       clear_q <= 1'b0;
       pay_abort_q <= 1'b0;
+      pay_abort_pending_q <= 1'b0;
     end else begin
       pay_valid_q <= live;
       pay_lanes_q <= live ? s1_lanes_q : 8'h00;
@@ -173,6 +177,7 @@ module frm_rx_descramble (
       hdr_check_q <= live & s1_hdr_check_q;
       clear_q <= clear;
       pay_abort_q <= clear & !clear_q;
+      pay_abort_pending_q <= clear & !clear_q & in_pending;
     end
   end
 
@@ -196,6 +201,7 @@ module frm_rx_descramble (
   assign hdr_check = hdr_check_q;
   assign hdr_ok = hdr_ok_q;
   assign pay_abort = pay_abort_q;
+  assign pay_abort_pending = pay_abort_pending_q;
   assign busy = s1_valid_q | pay_valid_q;
 
 endmodule

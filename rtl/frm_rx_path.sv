@@ -1,6 +1,8 @@
 // Receive path: modem receive port and buffer, delineation, descrambler,
 // reassembly, packet buffer and egress
-module frm_rx_path (
+module frm_rx_path #(
+  parameter int unsigned DESC_DEPTH = 32
+) (
   input  logic        clk_sys,
   input  logic        sys_rst_n,
   input  logic        clk_rx,
@@ -75,6 +77,7 @@ module frm_rx_path (
   logic        delin_bad;
   logic        delin_hdr_check;
   logic        delin_hdr_ok;
+  logic        delin_pending;
 
   // payload stream
   logic        pay_valid;
@@ -88,6 +91,7 @@ module frm_rx_path (
   logic        hdr_check;
   logic        hdr_ok;
   logic        pay_abort;
+  logic        pay_abort_pending;
 
   // reassembly to packet buffer and egress
   logic        pkt_write_enable;
@@ -167,41 +171,44 @@ module frm_rx_path (
     .out_bad        (delin_bad),
     .out_hdr_check  (delin_hdr_check),
     .out_hdr_ok     (delin_hdr_ok),
+    .out_pending    (delin_pending),
     .rx_sync        (rx_sync),
     .cnt_sync_loss  (cnt_sync_loss),
     .busy           (delin_busy)
   );
 
   frm_rx_descramble u_rx_descramble (
-    .clk_sys        (clk_sys),
-    .sys_rst_n      (sys_rst_n),
-    .test_mode      (test_mode),
-    .clear          (clear),
-    .in_valid       (delin_valid),
-    .in_data        (delin_data),
-    .in_lanes       (delin_lanes),
-    .in_start       (delin_start),
-    .in_start_lane  (delin_start_lane),
-    .in_start_pli   (delin_start_pli),
-    .in_start_bad   (delin_start_bad),
-    .in_bad         (delin_bad),
-    .in_hdr_check   (delin_hdr_check),
-    .in_hdr_ok      (delin_hdr_ok),
-    .pay_valid      (pay_valid),
-    .pay_data       (pay_data),
-    .pay_lanes      (pay_lanes),
-    .pay_start      (pay_start),
-    .pay_start_lane (pay_start_lane),
-    .pay_start_pli  (pay_start_pli),
-    .pay_start_bad  (pay_start_bad),
-    .pay_bad        (pay_bad),
-    .hdr_check      (hdr_check),
-    .hdr_ok         (hdr_ok),
-    .pay_abort      (pay_abort),
-    .busy           (descramble_busy)
+    .clk_sys           (clk_sys),
+    .sys_rst_n         (sys_rst_n),
+    .test_mode         (test_mode),
+    .clear             (clear),
+    .in_valid          (delin_valid),
+    .in_data           (delin_data),
+    .in_lanes          (delin_lanes),
+    .in_start          (delin_start),
+    .in_start_lane     (delin_start_lane),
+    .in_start_pli      (delin_start_pli),
+    .in_start_bad      (delin_start_bad),
+    .in_bad            (delin_bad),
+    .in_hdr_check      (delin_hdr_check),
+    .in_hdr_ok         (delin_hdr_ok),
+    .in_pending        (delin_pending),
+    .pay_valid         (pay_valid),
+    .pay_data          (pay_data),
+    .pay_lanes         (pay_lanes),
+    .pay_start         (pay_start),
+    .pay_start_lane    (pay_start_lane),
+    .pay_start_pli     (pay_start_pli),
+    .pay_start_bad     (pay_start_bad),
+    .pay_bad           (pay_bad),
+    .hdr_check         (hdr_check),
+    .hdr_ok            (hdr_ok),
+    .pay_abort         (pay_abort),
+    .pay_abort_pending (pay_abort_pending),
+    .busy              (descramble_busy)
   );
 
-  frm_rx_reasm u_rx_reasm (
+  frm_rx_reasm #(.DESC_DEPTH(DESC_DEPTH)) u_rx_reasm (
     .clk_sys               (clk_sys),
     .sys_rst_n             (sys_rst_n),
     .test_mode             (test_mode),
@@ -217,6 +224,7 @@ module frm_rx_path (
     .hdr_check             (hdr_check),
     .hdr_ok                (hdr_ok),
     .pay_abort             (pay_abort),
+    .pay_abort_pending     (pay_abort_pending),
     .pkt_write_enable      (pkt_write_enable),
     .pkt_write_address     (pkt_write_address),
     .pkt_write_data        (pkt_write_data),

@@ -27,6 +27,8 @@ module frm_rx_reasm #(
   input  logic        hdr_check,
   input  logic        hdr_ok,
   input  logic        pay_abort,
+  // a frame whose header was checked but whose payload area had not begun
+  input  logic        pay_abort_pending,
 
   output logic        pkt_write_enable,
   output logic [9:0]  pkt_write_address,
@@ -407,7 +409,7 @@ module frm_rx_reasm #(
       cnt_bad_q <= 1'b0;
       cnt_full_q <= 1'b0;
     end else begin
-      cnt_loss_q <= frame_lost | start_lost | closed_lost;
+      cnt_loss_q <= frame_lost | start_lost | closed_lost | pay_abort_pending;
       cnt_sync_q <= decide & pass_bad & closed_sync_error_q;
       cnt_length_q <= decide & pass_sync & closed_length_error_q;
       cnt_fcs_q <= decide & pass_thec & fcs_error;

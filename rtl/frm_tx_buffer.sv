@@ -452,12 +452,15 @@ module frm_tx_buffer (
   assign codeword_profile = entry[offer_index].profile;
 
   // Gray rule: each synchronized pointer moves by at most one bit a cycle
-  // while the side that reads it runs.
+  // while the side that reads it runs. The clk_tx check looks only at edges
+  // that end a cycle in which the port already ran, because its copy is
+  // cleared during the hold and clk_tx can see that zero at the same edge as
+  // the release.
   assert property (@(posedge clk_sys) disable iff (!sys_rst_n || held_q)
                    $countones(read_gray_seen ^ $past(read_gray_seen)) <= 1);
   assert property (@(posedge clk_sys) disable iff (!sys_rst_n || held_q)
                    $countones(done_gray_seen ^ $past(done_gray_seen)) <= 1);
   assert property (@(posedge clk_tx) disable iff (!tx_rst_n || read_held)
-                   $countones(put_gray_seen ^ $past(put_gray_seen)) <= 1);
+                   !$past(read_held) |-> $countones(put_gray_seen ^ $past(put_gray_seen)) <= 1);
 
 endmodule
