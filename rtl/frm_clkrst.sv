@@ -140,9 +140,12 @@ module frm_clkrst (
   );
 
   // clk_cfg reset
+  // It releases only once the divider has been cleared, so that its chain
+  // never starts on a clk_cfg of unknown phase. divider_run_q follows
+  // rst_cfg_n down at once through the divider's own reset synchronizer.
   frm_reset_sync #(.STAGES(2)) u_cfg_reset (
     .clk       (clk_cfg_root),
-    .rst_n_in  (rst_cfg_n),
+    .rst_n_in  (divider_run_q),
     .test_mode (test_mode),
     .rst_n_out (cfg_rst_n)
   );
