@@ -58,11 +58,16 @@ set pin_box [[$block findBTerm clk_sys] getBBox]
 set root_x [expr {[$pin_box xMin] - 20 * $micron}]
 set rows [lsort -integer -decreasing [lmap row [$block getRows] { [$row getBBox] yMin }]]
 set root_y [lindex $rows 2]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] == $root_y} {
+    set root_orient [$row getOrient]
+  }
+}
 set root_cells {u_clkrst/u_mux_sys/u_cell u_clkrst/divider_q* u_clkrst/u_cfg_buf u_clkrst/u_mux_cfg/u_cell}
 foreach pattern $root_cells {
   set inst [find_inst $pattern]
   set x [free_site $root_x $root_y [[$inst getMaster] getWidth]]
-  $inst setOrient R0
+  $inst setOrient $root_orient
   $inst setLocation $x $root_y
   $inst setPlacementStatus FIRM
   if {[$inst findITerm Q] eq "NULL"} {

@@ -17,7 +17,9 @@ set ::env(TAP_CELL_NAME) sky130_fd_sc_hd__tapvpwrvgnd_1
 set ::env(TIE_CELL) sky130_fd_sc_hd__conb_1
 
 # cells kept out of every step: probes and the low-power family
-set ::env(DONT_USE_CELLS) {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+# and2_0 is out too, because its npc layer lies so near its top edge that the
+# cell above breaks npc.2 (four such pairs in the first routed layout).
+set ::env(DONT_USE_CELLS) {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}
 
 # SRAM views
 # The flow reads copies made at run time. The Liberty loses the 0.04 ns
