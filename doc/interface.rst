@@ -238,7 +238,9 @@ Frames out
 
 A frame whose header was found in HUNT or PRESYNC or SYNC is collected, and it
 is delivered only if the header right after it is valid, which confirms its
-length. Idle frames carry nothing. A frame that is not delivered increments
+length. A frame whose confirming header lies wholly in the words received so
+far is delivered without waiting for more words, so only a header that runs
+on into a word not yet received waits for that word. Idle frames carry nothing. A frame that is not delivered increments
 exactly one drop counter, the first of this list that applies:
 
 ==========================  ================================================
@@ -378,8 +380,9 @@ rst_tx_n      The transmit port, the transmit buffer and the encoder's
               codeword are reset together, and ``mtx_valid`` falls at once.
               The encoder must be reset with it.
 rst_rx_n      The receive port and the receive buffer are reset. The frame
-              in progress is counted in RX_DROP_LOSS and delineation starts
-              again in HUNT.
+              in progress, which counts from the check of its header even
+              before its payload begins, is counted in RX_DROP_LOSS and
+              delineation starts again in HUNT.
 ============  ============================================================
 
 The receive port takes the first codeword that starts once its side of the
@@ -412,8 +415,11 @@ blocked.
 A clk_rx loss finishes the codewords already stored, passes the words already
 written for the incomplete codeword through delineation as a bad codeword,
 counts the frame it cuts in RX_DROP_LOSS, and then resets the receive buffer
-as a unit. When clk_rx is running again, the clk_rx side is released in step
-with it and delineation starts in HUNT. A clk_tx loss without a stop request
+as a unit. A declared loss always ends in this reset, even when clk_rx returns
+before the drain has finished, and the reset then lasts at least 32 clk_sys
+cycles. Words that arrive before it ends are discarded. When clk_rx is running
+again, the clk_rx side is released in step with it and delineation starts in
+HUNT. A clk_tx loss without a stop request
 flushes the transmit buffer as a stop does. Its codeword in flight is cut, and
 when clk_tx returns the transmit port completes it with idle words and
 ``mtx_last``.
