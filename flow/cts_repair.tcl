@@ -15,7 +15,11 @@ set_placement_padding -masters $::env(TIE_CELL) -left $::env(TIE_PADDING) -right
 
 estimate_parasitics -placement
 if {$mode eq "func"} {
+  # Nets behind test_mode are constant in both modes, so repair_design would
+  # leave their slew alone. The case analysis is lifted while it runs.
+  unset_case_analysis [get_ports test_mode]
   repair_design -case_ports
+  set_case_analysis 0 [get_ports test_mode]
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

@@ -11,7 +11,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # The chains loaded every flop output once more and added latches and
 # buffers, so slew and load are repaired again before legalization.
 estimate_parasitics -placement
+# Nets behind test_mode are constant in both modes, so repair_design would
+# leave their slew alone. The case analysis is lifted while it runs.
+unset_case_analysis [get_ports test_mode]
 repair_design -case_ports
+set_case_analysis 0 [get_ports test_mode]
 
 # A tie cell that abuts some cells breaks the n-well rule npc.2 in this kit,
 # so it keeps a site free on each side.

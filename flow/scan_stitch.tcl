@@ -176,11 +176,18 @@ foreach chain $chains {
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
     error "scan: the design has no port scan_in\[$chain_index\] or scan_out\[$chain_index\]"
   }
-  set feed [$scan_in getNet]
-  if {$feed eq "NULL"} {
-    set feed [odb::dbNet_create $block scan_in\[$chain_index\]]
-    $scan_in connect $feed
+  set port_net [$scan_in getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block scan_in\[$chain_index\]]
+    $scan_in connect $port_net
   }
+
+  # Each chain input meets a buffer of its own, like every other input.
+  set in_buffer [odb::dbInst_create $block $out_buffer scan_in_buffer_$chain_index]
+  [$in_buffer findITerm A] connect $port_net
+  set feed [odb::dbNet_create $block scan_in_buffered_$chain_index]
+  [$in_buffer findITerm X] connect $feed
+  place_beside $in_buffer [lindex $chain 0]
 
   set previous ""
   foreach flop $chain {

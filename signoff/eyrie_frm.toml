@@ -18,6 +18,81 @@ name = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/din0*", "*/u_macro/wm
         "*/u_macro/csb0", "*/u_macro/csb1", "*/u_macro/web0", "*/u_macro/clk0", "*/u_macro/clk1"]
 reason = "the SRAM view limits its inputs to 0.04 ns, which no cell of the kit drives; they are held to the constraints' 0.75 ns"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to the next; transparent while the launching flop's clock is low"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_bresp[0]", "cfg_rresp[0]"]
+reason = "the control port answers OKAY or SLVERR only, so the low bit of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]",
+         "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]",
+         "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]",
+         "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]", "cfg_wstrb[2]", "cfg_wstrb[3]"]
+reason = "no writable register field lies above bit 8, so the upper write data and its byte strobes are ignored"
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["mtx_stop_req"]
+reason = "the modem controller's stop request has no clock and meets a two-flop synchronizer on clk_tx"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tx.u_tx_buffer.put_gray_q", "u_tx.u_tx_buffer.read_gray_q", "u_tx.u_tx_buffer.done_gray_q",
+        "u_rx.u_rx_buffer.write_gray_q", "u_rx.u_rx_buffer.read_gray_q",
+        "u_rx.u_rx_buffer.desc_write_gray_q", "u_rx.u_rx_buffer.desc_read_gray_q"]
+reason = "Gray pointers of the dual-clock buffers, which step by one bit a cycle (assertions in both buffers)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clkrst.u_monitor_tx.toggle_q", "u_clkrst.u_monitor_rx.toggle_q", "u_tx.u_tx_buffer.held_q",
+        "u_tx.u_tx_buffer.tx_cleared_q", "u_tx.u_tx_port.stop_ack_q"]
+reason = "the clock monitors' toggles and the hold, clear and stop handshakes, each a level held until the far side answers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_sys_n", "rst_cfg_n", "rst_tx_n", "rst_rx_n"]
+modes = ["func"]
+reason = "the reset inputs assert at any time and release through the reset synchronizers of their domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clkrst.rx_loss_q", "u_clkrst.u_monitor_tx.active_q", "u_clkrst.u_tx_stop_sync.stage2_q",
+        "u_clkrst.u_tx_reset.chain_q", "u_clkrst.u_rx_reset.chain_q", "u_regs.pulse_q", "u_rx.u_rx_buffer.sys_ready_q"]
+modes = ["func"]
+reason = "reset requests of one domain (loss, stop, soft reset, buffer unit reset) that enter another domain's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_rx.u_rx_buffer.desc_overflow_mem"]
+to = ["scan_out"]
+reason = "a chain may end on a receive descriptor flop; scan_out is read by the tester in mode shift alone and is not used in the application"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tx.u_tx_buffer.g_entry[*].value_q"]
+reason = "transmit descriptors, written before the put pointer announces them and read on clk_tx only once that pointer has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx.u_rx_buffer.desc_length_mem", "u_rx.u_rx_buffer.desc_bad_mem", "u_rx.u_rx_buffer.desc_overflow_mem"]
+reason = "receive descriptors, written before the descriptor write pointer announces them and read on clk_sys only once that pointer has passed its synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["s_axis_tdata", "s_axis_tkeep", "s_axis_tuser", "s_axis_tlast", "s_axis_tvalid", "m_axis_tready",
+        "mtx_ready", "mtx_stop_req", "mrx_data", "mrx_valid", "mrx_last", "mrx_bad",
+        "cfg_awaddr", "cfg_awvalid", "cfg_wdata", "cfg_wstrb", "cfg_wvalid", "cfg_bready",
+        "cfg_araddr", "cfg_arvalid", "cfg_rready"]
+modes = ["shift"]
+reason = "in shift the tester holds every functional input steady, and scan_en selects the chain input of each flop, so nothing is captured from these ports"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/eyrie_frm_func.sdc"]
