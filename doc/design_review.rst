@@ -6,10 +6,9 @@ requirements and the plan, and who worked concrete cases through it. Each
 fault below was shown with its failing case and the plan was fixed. A second
 review of the plan added the cases R2-1 to R2-6. The last column names the
 bench run, assertion or layout run that covers each one. Bench runs are those
-of the top-level testbench (``+test=NAME``). The runs ``stop_restart``,
-``loopback_stop`` and ``delineation`` still fail and are listed as
-open items, so the cases they cover are not yet shown to hold, and nothing
-after detailed placement has been run.
+of the top-level testbench (``+test=NAME``), all of which pass. Layout
+figures come from the routed layout and its sign-off runs recorded in
+runs/ (r03 and r04).
 
 First review
 ------------
@@ -51,24 +50,25 @@ DR-8   After a restart a far receiver still in      medium    After any flush at
        SYNC in a 2,000-byte frame looks 2,000                 idle frames precede the next client         ``stop_restart`` (idle fill
        bytes into the new stream and skips 28                 frame, and a frame lost to descrambler      checked after every flush);
        intact frames uncounted.                               refill is counted as a tHEC error.          tHEC accounting in ``errors``
-DR-9   As an ordinary clk_sys sink the divider      high      The divider, its buffer and the clk_cfg     insertion and skew script on the
-       gives clk_cfg about 5.6 ns of insertion                mux stand at the clk_sys root, off the      clock-tree and final layouts, both
-       against 4.0 ns.                                        balanced tree, with the clk_cfg logic       corners (not yet run)
-                                                              beside them.
-DR-10  With the transmit pair in the south-west     medium    The transmit pair is in row A under the     insertion and skew script (not yet
-       the clk_tx trunk is about 4.2 mm, 3.5 to               modem-transmit pins, and each modem         run); floorplan check in CI
-       3.8 ns against 3.5 ns.                                 domain stays within about 2 mm of its
+DR-9   As an ordinary clk_sys sink the divider      high      The divider, its buffer and the clk_cfg     ``make check-clocks``, both
+       gives clk_cfg about 5.6 ns of insertion                mux are fixed at the clk_sys root, off the  corners: clk_cfg 4.28 ns at
+       against 4.0 ns.                                        balanced tree. The clk_cfg logic stays by   ss_100C_1v60 (6.2 ns with the
+                                                              its pins, since a region beside the root    divider at a leaf), still over
+                                                              overflowed the north band.                  4.0 ns and listed open
+DR-10  With the transmit pair in the south-west     medium    The transmit pair is in row A under the     ``make check-clocks``: clk_tx
+       the clk_tx trunk is about 4.2 mm, 3.5 to               modem-transmit pins, and each modem         2.19 ns at ss_100C_1v60;
+       3.8 ns against 3.5 ns.                                 domain stays within about 2 mm of its       floorplan check in CI
                                                               pins.
 DR-11  Seven of nine read-address bits enter near   medium    Pin sides follow the LEF, every pin edge    floorplan check in CI (macro
        port 0, and with a flush row start port                faces a channel of at least 60 um, and      orientation, channels, keep-outs);
        0's clock and control face the core edge.              the reader's address buffers sit at the     global route with no overflow
                                                               far end of the channel.
-DR-12  A local release flop makes removal a short   medium    The local reset nets are repaired for       sign-off slack: removal at
-       path that fails by up to 0.16 ns at the                removal as hold is repaired, at both        ff_n40C_1v95 and recovery at
-       fast corner.                                           corners.                                    ss_100C_1v60 (not yet run)
+DR-12  A local release flop makes removal a short   medium    The local reset nets are repaired for       sign-off slack at every corner
+       path that fails by up to 0.16 ns at the                removal as hold is repaired, at both        and mode, recovery and removal
+       fast corner.                                           corners.                                    included (runs r03, r04)
 DR-13  In shift the four trees run on scan_clk      medium    Partly taken. The limits serve the          sign-off slack in mode shift
-       but were balanced apart, so their                      functional budgets. In shift the spread     (hold); the skew script's
-       latencies spread by 0.8 to 1.0 ns.                     is met by lockup latches and hold repair,   shift-mode report (not yet run)
+       but were balanced apart, so their                      functional budgets. In shift the spread     (hold); ``make check-clocks``
+       latencies spread by 0.8 to 1.0 ns.                     is met by lockup latches and hold repair,   in shift: 0.16 ns at ss
                                                               with one balanced scan_clk trunk to the
                                                               four muxes.
 =====  ===========================================  ========  ==========================================  ===================================
