@@ -15,6 +15,20 @@ unset_case_analysis [get_ports scan_clk]
 unset_case_analysis [get_ports test_mode]
 create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 
+# The divider's output is its own data as well as the clk_cfg source, so a
+# hold repair on the divider would slow clk_cfg with it. The net runs a few
+# microns to the fixed buffer and is kept as it is.
+foreach inst [get_cells u_clkrst/divider_q*] {
+  set divider_net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+  set_dont_touch $divider_net
+}
+
+# Each functional clock pin meets its root mux a few microns inside the
+# edge, so that wire gets no buffer of its own.
+foreach port {clk_sys clk_tx clk_rx} {
+  set_dont_touch [get_nets $port]
+}
+
 set_placement_padding -masters $::env(TIE_CELL) -left $::env(TIE_PADDING) -right $::env(TIE_PADDING)
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \

@@ -80,6 +80,38 @@ foreach pattern {u_clkrst/u_mux_tx/u_cell u_clkrst/u_mux_rx/u_cell} {
   set_dont_touch [get_cells $pattern]
 }
 
+# clk_cfg registers
+# The registers on clk_cfg are kept in a region beside the clk_sys root, so
+# that the clk_cfg tree starts short; their logic follows them, and the
+# control port's 12 ns budget covers the way to its pins on the east edge.
+set cfg_root [[[find_inst u_clkrst/u_mux_cfg/u_cell] findITerm X] getNet]
+set cfg_nets [list $cfg_root]
+foreach iterm [$cfg_root getITerms] {
+  set inst [$iterm getInst]
+  if {[string match *dlclkp* [[$inst getMaster] getName]] && [$iterm getMTerm] ne "NULL" &&
+      [[$iterm getMTerm] getName] eq "CLK"} {
+    lappend cfg_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+set region [odb::dbRegion_create $block cfg_region]
+set half_width [expr {int($::env(CFG_REGION_WIDTH) / 2.0 * $micron)}]
+set region_x0 [expr {[$pin_box xMin] - $half_width}]
+set region_x1 [expr {[$pin_box xMin] + $half_width}]
+set region_y0 [expr {[$core yMax] - int($::env(CFG_REGION_HEIGHT) * $micron)}]
+odb::dbBox_create $region $region_x0 $region_y0 $region_x1 [$core yMax]
+set group [odb::dbGroup_create $region cfg_group]
+set members 0
+foreach net $cfg_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [$inst findITerm Q] ne "NULL" && [$inst getPlacementStatus] ne "FIRM"} {
+      $group addInst $inst
+      incr members
+    }
+  }
+}
+puts "place: $members clk_cfg registers beside the clk_sys root"
+
 # port buffers
 # Every port that switches meets a buffer of its own beside its pin. Clock
 # and static ports are left out here; the clock trees and repair_design

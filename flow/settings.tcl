@@ -78,6 +78,8 @@ set ::env(SCAN_OUT_BUFFER) sky130_fd_sc_hd__buf_2
 # global placement
 set ::env(PLACE_DENSITY) 0.45
 set ::env(PLACE_SEED) 1
+set ::env(CFG_REGION_WIDTH) 300
+set ::env(CFG_REGION_HEIGHT) 230
 
 # detailed placement
 set ::env(TIE_PADDING) 1
