@@ -15,7 +15,7 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: bench ci
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # continuous integration: the README's test command
 ci: bench ci-flow equiv early check-floorplan test-check-floorplan test-ci-checks

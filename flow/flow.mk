@@ -10,6 +10,16 @@ FUNC_SDC = constraints/eyrie_frm_func.sdc
 SHIFT_SDC = constraints/eyrie_frm_shift.sdc
 SDC_FILES = $(FUNC_SDC) $(SHIFT_SDC) constraints/eyrie_frm_boundary.sdc
 
+# A stage is redone when the content of a script, setting or source that it
+# reads changes, not its date: each such file has a stamp holding its hash,
+# which is rewritten only when the hash differs.
+STAMP_DIR = $(FLOW_DIR)/stamps
+content = $(addprefix $(STAMP_DIR)/,$(addsuffix .sha,$(1)))
+$(STAMP_DIR)/%.sha: % FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $< | cut -d' ' -f1 > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
 # A stage's log is kept whole; on failure its end is shown.
 define run_stage
 	@mkdir -p $(LOG_DIR)
@@ -22,7 +32,7 @@ endef
 
 # SRAM views
 views: $(SRAM_VIEWS)
-$(SRAM_VIEWS) &: flow/views.tcl flow/settings.tcl
+$(SRAM_VIEWS) &: $(call content,flow/views.tcl flow/settings.tcl)
 	tclsh flow/views.tcl
 
 # synthesis
@@ -33,7 +43,7 @@ $(FLOW_DIR)/synth/files.txt: FORCE
 	@printf '%s\n' $(RTL_FILES) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(FLOW_DIR)/synth/$(DESIGN_NAME).v: $(FLOW_DIR)/synth/files.txt $(RTL_FILES) $(SDC_FILES) tools/synth.tcl flow/settings.tcl $(SRAM_VIEWS)
+$(FLOW_DIR)/synth/$(DESIGN_NAME).v: $(FLOW_DIR)/synth/files.txt $(SRAM_VIEWS) $(call content,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl flow/settings.tcl)
 	@mkdir -p $(LOG_DIR)
 	@echo "stage 1_synth"
 	@rm -rf $(FLOW_DIR)/synth/stages
@@ -43,57 +53,57 @@ $(FLOW_DIR)/synth/$(DESIGN_NAME).v: $(FLOW_DIR)/synth/files.txt $(RTL_FILES) $(S
 
 # floorplan, power grid, scan flops
 floorplan: $(FLOW_DIR)/2_floorplan.odb
-$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/synth/$(DESIGN_NAME).v flow/floorplan.tcl flow/libraries.tcl flow/settings.tcl
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/synth/$(DESIGN_NAME).v $(call content,flow/floorplan.tcl flow/libraries.tcl flow/settings.tcl)
 	$(call run_stage,flow/floorplan.tcl,2_floorplan)
 
 pdn: $(FLOW_DIR)/3_pdn.odb
-$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_floorplan.odb flow/pdn.tcl
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_floorplan.odb $(call content,flow/pdn.tcl)
 	$(call run_stage,flow/pdn.tcl,3_pdn)
 
 scan: $(FLOW_DIR)/4_scan.odb
-$(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/3_pdn.odb flow/scan_swap.tcl
+$(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/3_pdn.odb $(call content,flow/scan_swap.tcl)
 	$(call run_stage,flow/scan_swap.tcl,4_scan)
 
 # placement and scan chains
 place: $(FLOW_DIR)/5_place.odb
-$(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/4_scan.odb flow/place.tcl
+$(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/4_scan.odb $(call content,flow/place.tcl)
 	$(call run_stage,flow/place.tcl,5_place)
 
 stitch: $(FLOW_DIR)/6_stitch.odb
-$(FLOW_DIR)/6_stitch.odb: $(FLOW_DIR)/5_place.odb flow/scan_stitch.tcl
+$(FLOW_DIR)/6_stitch.odb: $(FLOW_DIR)/5_place.odb $(call content,flow/scan_stitch.tcl)
 	$(call run_stage,flow/scan_stitch.tcl,6_stitch)
 
 dpl: $(FLOW_DIR)/7_dpl.odb
-$(FLOW_DIR)/7_dpl.odb: $(FLOW_DIR)/6_stitch.odb flow/detail_place.tcl
+$(FLOW_DIR)/7_dpl.odb: $(FLOW_DIR)/6_stitch.odb $(call content,flow/detail_place.tcl)
 	$(call run_stage,flow/detail_place.tcl,7_dpl)
 
 # clock trees, and repair in each mode behind them
 cts: $(FLOW_DIR)/9_cts.odb
-$(FLOW_DIR)/8_cts.odb: $(FLOW_DIR)/7_dpl.odb flow/cts.tcl
+$(FLOW_DIR)/8_cts.odb: $(FLOW_DIR)/7_dpl.odb $(call content,flow/cts.tcl)
 	$(call run_stage,flow/cts.tcl,8_cts)
 
-$(FLOW_DIR)/9_cts_func.odb: $(FLOW_DIR)/8_cts.odb flow/cts_repair.tcl
+$(FLOW_DIR)/9_cts_func.odb: $(FLOW_DIR)/8_cts.odb $(call content,flow/cts_repair.tcl)
 	$(call run_stage,flow/cts_repair.tcl,9_cts_func,MODE=func STAGE_IN=8_cts STAGE_OUT=9_cts_func)
 
-$(FLOW_DIR)/9_cts.odb: $(FLOW_DIR)/9_cts_func.odb flow/cts_repair.tcl
+$(FLOW_DIR)/9_cts.odb: $(FLOW_DIR)/9_cts_func.odb $(call content,flow/cts_repair.tcl)
 	$(call run_stage,flow/cts_repair.tcl,9_cts,MODE=shift STAGE_IN=9_cts_func STAGE_OUT=9_cts)
 
 # routing
 grt: $(FLOW_DIR)/10_grt.odb
-$(FLOW_DIR)/10_grt.odb: $(FLOW_DIR)/9_cts.odb flow/global_route.tcl
+$(FLOW_DIR)/10_grt.odb: $(FLOW_DIR)/9_cts.odb $(call content,flow/global_route.tcl)
 	$(call run_stage,flow/global_route.tcl,10_grt)
 
 drt: $(FLOW_DIR)/11_drt.odb
-$(FLOW_DIR)/11_drt.odb: $(FLOW_DIR)/10_grt.odb flow/detail_route.tcl
+$(FLOW_DIR)/11_drt.odb: $(FLOW_DIR)/10_grt.odb $(call content,flow/detail_route.tcl)
 	$(call run_stage,flow/detail_route.tcl,11_drt)
 
 # fill, final views and the GDS
 FINAL_DIR = $(FLOW_DIR)/final
 final: $(FINAL_DIR)/$(DESIGN_NAME).gds
-$(FINAL_DIR)/$(DESIGN_NAME).odb: $(FLOW_DIR)/11_drt.odb flow/final.tcl
+$(FINAL_DIR)/$(DESIGN_NAME).odb: $(FLOW_DIR)/11_drt.odb $(call content,flow/final.tcl)
 	$(call run_stage,flow/final.tcl,12_final)
 
-$(FINAL_DIR)/$(DESIGN_NAME).gds: $(FINAL_DIR)/$(DESIGN_NAME).odb flow/gds.py
+$(FINAL_DIR)/$(DESIGN_NAME).gds: $(FINAL_DIR)/$(DESIGN_NAME).odb $(call content,flow/gds.py)
 	@echo "stage 13_gds"
 	@eval "$$(tclsh flow/export_settings.tcl)"; FINAL_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def FINAL_GDS=$@ \
 	  klayout -zz -r flow/gds.py > $(LOG_DIR)/13_gds.log 2>&1 || { tail -20 $(LOG_DIR)/13_gds.log; exit 1; }
@@ -103,7 +113,7 @@ $(FINAL_DIR)/$(DESIGN_NAME).gds: $(FINAL_DIR)/$(DESIGN_NAME).odb flow/gds.py
 FORCE:
 
 # placed timing, congestion and a picture
-.PHONY: report picture
+.PHONY: report picture picture-final
 report: $(FLOW_DIR)/7_dpl.odb
 	@mkdir -p $(LOG_DIR)
 	@for mode in func shift; do \
@@ -114,11 +124,19 @@ report: $(FLOW_DIR)/7_dpl.odb
 
 # OpenROAD draws the picture, from the DEF
 picture: $(FLOW_DIR)/reports/7_dpl.png
-$(FLOW_DIR)/reports/7_dpl.png: $(FLOW_DIR)/7_dpl.odb flow/picture.tcl
+$(FLOW_DIR)/reports/7_dpl.png: $(FLOW_DIR)/7_dpl.odb $(call content,flow/picture.tcl)
 	@mkdir -p $(dir $@) $(LOG_DIR)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/7_dpl.def PICTURE_FILE=$@ \
 	  openroad -exit -no_splash flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
+
+# the routed layout, with its signal wires
+picture-final: $(FLOW_DIR)/reports/final.png
+$(FLOW_DIR)/reports/final.png: $(FINAL_DIR)/$(DESIGN_NAME).odb $(call content,flow/picture.tcl)
+	@mkdir -p $(dir $@) $(LOG_DIR)
+	QT_QPA_PLATFORM=offscreen PICTURE_ROUTED=1 PICTURE_RESOLUTION=4 PICTURE_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def PICTURE_FILE=$@ \
+	  openroad -exit -no_splash flow/picture.tcl > $(LOG_DIR)/picture_final.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/picture_final.log; exit 1; }
 
 # equivalence of the placed netlist with the RTL
 .PHONY: equiv
