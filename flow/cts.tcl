@@ -15,9 +15,9 @@ unset_case_analysis [get_ports scan_clk]
 unset_case_analysis [get_ports test_mode]
 create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 
-# The divider's output is its own data as well as the clk_cfg source, so a
-# hold repair on the divider would slow clk_cfg with it. The net runs a few
-# microns to the fixed buffer and is kept as it is.
+# The divider's output is its own data as well as the clk_cfg source. The
+# net runs a few microns to the fixed buffer, and a tree on it would let hold
+# repair slow clk_cfg with a delay cell, so the tree builder leaves it alone.
 foreach inst [get_cells u_clkrst/divider_q*] {
   set divider_net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
   set_dont_touch $divider_net
@@ -33,6 +33,12 @@ set_placement_padding -masters $::env(TIE_CELL) -left $::env(TIE_PADDING) -right
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW)
+# The divider's output is free again for the repairs behind the tree, which
+# buffer its scan and data loads apart from the clock.
+foreach inst [get_cells u_clkrst/divider_q*] {
+  unset_dont_touch [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+}
+
 detailed_placement
 check_placement -verbose
 global_connect

@@ -66,6 +66,11 @@ foreach row [$block getRows] {
 set root_cells {u_clkrst/u_mux_sys/u_cell u_clkrst/divider_q* u_clkrst/u_cfg_buf u_clkrst/u_mux_cfg/u_cell}
 foreach pattern $root_cells {
   set inst [find_inst $pattern]
+  # The divider drives clk_cfg's buffer over a net that no repair may touch,
+  # so it gets its strong size here.
+  if {[$inst findITerm Q] ne "NULL"} {
+    $inst swapMaster [[ord::get_db] findMaster $::env(DIVIDER_CELL)]
+  }
   set x [free_site $root_x $root_y [[$inst getMaster] getWidth]]
   $inst setOrient $root_orient
   $inst setLocation $x $root_y
@@ -119,6 +124,27 @@ puts "place: $members clk_cfg registers beside the clk_sys root"
 buffer_ports -inputs -outputs
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+
+# Timing-driven placement can take a port buffer out again, so each input
+# that meets logic directly gets a buffer once more.
+set static_inputs {clk_sys clk_tx clk_rx scan_clk test_mode}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $static_inputs} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set master [[[lindex $loads 0] getInst] getMaster]
+    if {[string match *__buf_* [$master getName]]} {
+      continue
+    }
+  }
+  if {[llength $loads]} {
+    insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) -buffer_name input_again
+    puts "place: [$bterm getName] buffered again"
+  }
+}
 
 estimate_parasitics -placement
 report_worst_slack -max
