@@ -51,10 +51,10 @@ DR-8   After a restart a far receiver still in      medium    After any flush at
        bytes into the new stream and skips 28                 frame, and a frame lost to descrambler      checked after every flush);
        intact frames uncounted.                               refill is counted as a tHEC error.          tHEC accounting in ``errors``
 DR-9   As an ordinary clk_sys sink the divider      high      The divider, its buffer and the clk_cfg     ``make check-clocks``, both
-       gives clk_cfg about 5.6 ns of insertion                mux are fixed at the clk_sys root, off the  corners: clk_cfg 4.28 ns at
-       against 4.0 ns.                                        balanced tree. The clk_cfg logic stays by   ss_100C_1v60 (6.2 ns with the
-                                                              its pins, since a region beside the root    divider at a leaf), still over
-                                                              overflowed the north band.                  4.0 ns and listed open
+       gives clk_cfg about 5.6 ns of insertion                mux are fixed at the clk_sys root, off the  corners: clk_cfg 3.60 ns at
+       against 4.0 ns.                                        balanced tree, with the clk_cfg registers   ss_100C_1v60 (6.2 ns with the
+                                                              in a region beside them. Their logic and    divider at a leaf), run r04
+                                                              the rest of the register file stay free.
 DR-10  With the transmit pair in the south-west     medium    The transmit pair is in row A under the     ``make check-clocks``: clk_tx
        the clk_tx trunk is about 4.2 mm, 3.5 to               modem-transmit pins, and each modem         2.19 ns at ss_100C_1v60;
        3.8 ns against 3.5 ns.                                 domain stays within about 2 mm of its       floorplan check in CI
