@@ -17,5 +17,12 @@ SIGNOFF_JOBS ?= 8
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
+# the whole sign-off: layout from a clean build, the sign-off command and the
+# project's own checks with their failure tests
+.PHONY: signoff
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
+	$(MAKE) -k layout-checks sim-checks test-layout-checks test-scan-shift test-reset-x
+
 # continuous integration: the README's test command
 ci: bench ci-flow equiv early check-floorplan test-check-floorplan test-ci-checks

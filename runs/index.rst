@@ -16,4 +16,7 @@ r02    7ad0d8d   detailed        -0.30     -1.21     +0.11     0 edges    not   
                  placement                                                run    (movable)
 r03    3c9dfba   routed, GDS,    +0.58     0.00      +0.07     0 edges    4      276,210      r03_first_route.rst
                  sign-off                                                 npc.2  (cells)
+r04    9f198bb   routed, GDS,    +0.47     0.00      +0.04     0 edges    0      323,708      r04_signoff.rst
+                 SIGNOFF PASS                        (shift,                     (cells)
+                                                     ff)
 =====  ========  ==============  ========  ========  ========  =========  =====  ===========  =================================

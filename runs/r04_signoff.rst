@@ -1,7 +1,7 @@
 r04: whole sign-off of the routed layout, and the outline for the freeze
 ========================================================================
 
-Commit @COMMIT@, ``make final`` then ``signoff run signoff/eyrie_frm.toml
+Commit 9f198bb, ``make final`` then ``signoff run signoff/eyrie_frm.toml
 --record`` (8 jobs), with ``make layout-checks sim-checks`` and their failure
 tests on the same layout.
 
@@ -44,7 +44,57 @@ sinks, against a die 3.4 mm wide with a 0.18 ns slew aim.
 Sign-off
 --------
 
-@SIGNOFF@
+The whole run on this layout ends::
+
+   PASS  equiv        6 of 6 items passed, 364 s
+   PASS  crossings    13 of 13 items passed, 364 s
+   PASS  bench        17 of 17 items passed, 416 s
+   PASS  electrical   19 of 19 items passed, 1165 s
+   PASS  slack        39 of 39 items passed, 1167 s
+   PASS  coverage     3 of 3 items passed, 1174 s
+   PASS  lvs          10 of 10 items passed, 1174 s
+   PASS  gatesim      22 of 22 items passed, 1224 s
+   PASS  clocks       16 of 16 items passed, 1246 s
+   PASS  ir           2 of 2 items passed, 1298 s
+   PASS  mutants      2 of 2 items passed, 1326 s
+   PASS  drc          3 of 3 items passed, 2117 s
+   SIGNOFF PASS eyrie_frm: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The run was made from a separate checkout of the commit, where the lock
+comparison has no locked files to read and is not applicable. In the project's
+own checkout ``signoff run --only lock`` passes (2 of 2 items) on the same
+commit. The flow rebuilt in the project's checkout gives a byte-identical DEF.
+
+=======================================  =====================================
+figure (sign-off report)                 value
+=======================================  =====================================
+setup slack, func ss / tt / ff           +0.469 / +3.289 / +4.408 ns
+hold slack, func ss / tt / ff            +0.201 / +0.105 / +0.058 ns
+setup slack, shift ss                    +3.177 ns
+hold slack, shift ss / tt / ff           +0.370 / +0.115 / +0.042 ns
+mean clock arrival at ss                 clk_sys 3.56, clk_cfg 3.50,
+                                         clk_tx 1.94, clk_rx 2.73 ns
+clock slew (typical corner)              131 ps (limit 150 ps)
+port skew                                0.12 ns
+IR drop (static, 4 mW per SRAM)          0.70 mV, 0.04% (fed along the straps)
+power (workload run)                     91.8 mW, 65.3 mW of it the SRAMs
+DRC, router violations                   0, 0
+coverage                                 100% of lines, 100% of branches
+mutants                                  26 of 30 all, 20 of 20 control
+utilization                              46.6%
+placed cells                             27,854 (19,066 synthesized)
+=======================================  =====================================
+
+The SRAMs are black boxes to LVS and DRC, and the DRC run leaves density
+out. Slack through the SRAMs, power and IR drop rest on their typical-only
+view and are estimates.
+
+This run read the IR drop with the supply along the whole of every met5
+strap, since the straps are the block's pins. The plan feeds them at their
+west and east ends, so the configuration now names those 176 points as
+power.sources. ``signoff run --only power,ir`` on the same layout then reads
+3.25 mV, 0.18% of the supply (limit 3%). The chip grid's own drop is not
+included.
 
 Outline
 -------
