@@ -75,8 +75,10 @@ Open otherwise: the SRAM rings are on met3 and met4, not on met4 and met5 as
 the plan draws them; the mutant score has no margin (26 of 26 needed), with
 survivors on the Gray copy's clear at release and the 32-cycle hold of the
 clk_rx loss reset, which no pin shows; the bench never toggles scan_clk, so
-scan is covered only by the scan shift simulation; the hand-off views (LEF,
-Liberty, SPEF and SDC) are not yet built by make.
+scan is covered only by the scan shift simulation. The hand-off views
+(`make handoff`: abstract LEF, netlist, SDC, and SPEF and Liberty at the slow
+and fast corners) are written but not yet checked in a parent design, and the
+Liberty model counts the input ports' driving cell into its arcs.
 
 ## How to build and test
 
