@@ -39,7 +39,12 @@ signoff/pending. Four attempts went into it (r03 and above): the clock roots
 at the pin, a tree of clkbuf_16 alone, unbuffered root nets, and a short
 clk_cfg tree. What is left is the 0.4 ns of the root mux and about 0.7 ns
 under the clock gates of the transmit descriptors, which are the latest
-sinks, against a die 3.4 mm wide with a 0.18 ns slew aim.
+sinks, against a die 3.4 mm wide with a 0.18 ns slew aim. A fifth trial built
+trees only on the root nets and on the gate outputs with more than eight
+loads, so that small gates drive their registers directly. The tree itself
+came to 2.7 to 3.1 ns at placement, but the 512 snapshot registers behind
+their gate arrived 3.8 ns after the rest, since the tree builder then no
+longer balances gated branches, so it was not taken.
 
 Sign-off
 --------
