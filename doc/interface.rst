@@ -404,12 +404,20 @@ rst_tx_n      The transmit port, the transmit buffer and the encoder's
 rst_rx_n      The receive port and the receive buffer are reset. The frame
               in progress, which counts from the check of its header even
               before its payload begins, is counted in RX_DROP_LOSS and
-              delineation starts again in HUNT.
+              delineation starts again in HUNT. The port forgets where
+              codewords start (see below).
 ============  ============================================================
 
 The receive port takes the first codeword that starts once its side of the
 buffer is ready again, at most 8 clk_rx cycles after rst_rx_n or the internal
-receive reset ends. Words that arrive before then are discarded. A rst_tx_n or
+receive reset ends. Words that arrive before then are discarded, and so is the
+rest of a codeword that began before then: a codeword that the port joins in
+its middle is not stored, counted or delineated, however many words are left
+of it. The port knows where a codeword starts from the ``mrx_last`` before it,
+which it reads in every clk_rx cycle, ready or not, through soft resets, clk_sys
+resets and clk_rx losses. Only rst_rx_n clears this: after rst_rx_n the port
+discards every word up to and including the first ``mrx_last`` that it reads,
+and it reads none in the first two clk_rx cycles after rst_rx_n rises. A rst_tx_n or
 rst_rx_n held low for longer than 16 clk_sys cycles also stops that domain's
 toggle flop, so the clock monitor reads the clock as stopped and the domain
 stays in reset until the monitor sees it running again, about 200 ns after the
@@ -418,7 +426,8 @@ reset input rises.
 SOFT_RESET_SYS acts as rst_sys_n, but between frames as described above.
 SOFT_RESET_TX acts as rst_tx_n, except that the transmit port completes the
 codeword in flight to its length with idle words (B6AB31E0) and ``mtx_last``,
-so the encoder never sees a short codeword. SOFT_RESET_RX acts as rst_rx_n.
+so the encoder never sees a short codeword. SOFT_RESET_RX acts as rst_rx_n,
+except that the receive port keeps track of where codewords start.
 None of them touches the control port. A reset of one domain alone leaves the
 other domains running. A dual-clock buffer is reset as a unit whenever either
 of its domains is.
@@ -441,7 +450,9 @@ as a unit. A declared loss always ends in this reset, even when clk_rx returns
 before the drain has finished, and the reset then lasts at least 32 clk_sys
 cycles. Words that arrive before it ends are discarded. When clk_rx is running
 again, the clk_rx side is released in step with it and delineation starts in
-HUNT. A clk_tx loss without a stop request
+HUNT. The words after the return up to the next ``mrx_last`` close the codeword
+that the loss cut, so they are discarded too, and the first codeword stored is
+the first that starts once the port is ready. A clk_tx loss without a stop request
 flushes the transmit buffer as a stop does. Its codeword in flight is cut, and
 when clk_tx returns the transmit port completes it with idle words and
 ``mtx_last``.
