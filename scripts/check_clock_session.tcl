@@ -36,25 +36,76 @@ if {[info exists ::env(CHECK_DAMAGE)] && $::env(CHECK_DAMAGE) ne ""} {
   source $::env(CHECK_DAMAGE)
 }
 
-# constraints with propagated clocks
-set ::clock_tree_built 1
-read_sdc constraints/eyrie_frm_$mode.sdc
-
 # parasitics
-set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+# A routed layout is timed on the sign-off extraction of its corner alone.
+# A missing, unreadable or stale SPEF stops the session, and earlier stages
+# take the estimate. The parasitics come ahead of the constraints, as at
+# sign-off, because the port budgets count from the mean clock arrival.
+set block [ord::get_db_block]
+set routed 0
 set guided 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[llength [$net getGuides]]} {
-    set guided 1
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
     break
   }
-}
-if {$spef ne ""} {
-  if {![file readable $spef]} {
-    error "$spef is missing"
+  if {[llength [$net getGuides]]} {
+    set guided 1
   }
-  read_spef $spef
-  puts "parasitics: read from $spef"
+}
+if {$routed} {
+  # sign-off corner of each session corner
+  set extraction_corners {slow ss_100C_1v60 fast ff_n40C_1v95}
+  set extraction $::env(CHECK_EXTRACTION)
+  set spef $extraction/parasitics/[dict get $extraction_corners $corner].spef
+  if {![file readable $spef]} {
+    error "the layout is routed, and its extraction at $corner, $spef, is missing"
+  }
+
+  # The sign-off run keeps the hash of the DEF that it extracted, which must
+  # be the DEF written beside this layout.
+  set def [file rootname $layout].def
+  set run_report $extraction/report.json
+  foreach file [list $def $run_report] {
+    if {![file readable $file]} {
+      error "$file is missing, so $spef cannot be matched to the layout"
+    }
+  }
+  set channel [open $run_report]
+  set text [read $channel]
+  close $channel
+  set hash [lindex [exec sha256sum $def] 0]
+  if {![regexp {"inputs"\s*:\s*\{([^\}]*)\}} $text -> inputs] || [string first "\"$hash\"" $inputs] < 0} {
+    error "$spef is not the extraction of $def, whose hash $run_report does not list"
+  }
+
+  if {[catch {read_spef $spef} message]} {
+    error "$spef cannot be read: $message"
+  }
+
+  # Every routed net with a load must be in the file. Unrouted nets (spare
+  # tie outputs, unused SRAM outputs, unused inputs) are not.
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  set bare {}
+  foreach line [split [string trim $annotation] \n] {
+    if {[string match Found* $line]} {
+      continue
+    }
+    set name [string trim $line]
+    set pin [get_pins -quiet $name]
+    set term [expr {$pin ne "" ? [sta::sta_to_db_pin $pin] : [$block findBTerm $name]}]
+    if {$term eq "NULL"} {
+      error "parasitic annotation names $name, which is neither a pin nor a port"
+    }
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend bare [$net getName]
+    }
+  }
+  if {[llength $bare]} {
+    error "$spef gives no parasitics for [llength $bare] routed nets, [lindex $bare 0] among them"
+  }
+  puts "parasitics: sign-off extraction $spef"
 } elseif {$guided} {
   estimate_parasitics -global_routing
   puts "parasitics: estimated from the global route"
@@ -62,6 +113,10 @@ if {$spef ne ""} {
   estimate_parasitics -placement
   puts "parasitics: estimated from placement"
 }
+
+# constraints with propagated clocks
+set ::clock_tree_built 1
+read_sdc constraints/eyrie_frm_$mode.sdc
 
 # clocks
 # Each clock of the mode must be there and propagated, or its figures would

@@ -1,10 +1,11 @@
 # Clock, utilization and clock slew checks of a layout, with their tests on damaged copies
 
 CHECK_LAYOUT ?= $(FLOW_DIR)/final/$(DESIGN_NAME).odb
-# A SPEF of the layout, if one is named, replaces the estimated parasitics.
-CHECK_SPEF ?=
+# The sign-off run whose extraction the clock sessions read on a routed
+# layout. Placed and globally routed stages take the estimate.
+CHECK_EXTRACTION ?= $(SIGNOFF_RUN)
 CHECK_LOG_DIR ?= $(LOG_DIR)
-CHECK_ENV = CHECK_LAYOUT=$(CHECK_LAYOUT) CHECK_SPEF=$(CHECK_SPEF)
+CHECK_ENV = CHECK_LAYOUT=$(CHECK_LAYOUT) CHECK_EXTRACTION=$(CHECK_EXTRACTION)
 
 # One session for each corner and mode, since a generated clock's latency
 # mixes the corners where several are loaded. Every session must end clean.
