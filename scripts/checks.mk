@@ -46,7 +46,7 @@ CLOCK_SCRIPTS = scripts/check_clock_session.tcl flow/settings.tcl $(SDC_FILES)
 
 .PHONY: layout-checks test-layout-checks
 layout-checks: check-clocks check-utilization check-clock-slew
-test-layout-checks: test-check-clocks test-check-utilization test-check-clock-slew
+test-layout-checks: test-check-clocks test-check-utilization test-check-clock-slew test-clock-extraction
 
 # skew and insertion delay of the functional clocks, and the scan_clk trees
 .PHONY: check-clocks test-check-clocks
@@ -94,6 +94,52 @@ clock-stages: $(CHECK_LAYOUT) scripts/clock_stages.tcl $(CLOCK_SCRIPTS)
 	  grep -qE "$$line" $(CLOCK_STAGES_LOG) || { echo "clock stages: no line $$line in the report"; exit 1; }; \
 	done
 	@sed -n -e '/^clock stages of/p' -e '/^stage classes/,$$p' $(CLOCK_STAGES_LOG)
+
+# The clock sessions of a routed layout must stop when the extraction is
+# missing, cannot be read, leaves routed nets out or is of another layout.
+# The broken copies take their file names from the real extraction, which
+# must be there.
+EXTRACTION_TEST_DIR = $(CHECK_LOG_DIR)/extraction_test
+EXTRACTION_SPEFS = $(wildcard $(CHECK_EXTRACTION)/parasitics/*.spef)
+
+# $(call broken_extraction,FOLDER,ERROR)
+define broken_extraction
+	@if CORNER=slow MODE=func CHECK_LAYOUT=$(CHECK_LAYOUT) CHECK_EXTRACTION=$(1) $(PNR) scripts/check_clocks.tcl \
+	    > $(1).log 2>&1; then \
+	  echo "clock check passed on $(1)"; exit 1; fi
+	@grep -q '^Error: check_clocks.tcl.*$(2)' $(1).log \
+	  || { echo "clock check on $(1) did not stop with: $(2)"; tail -3 $(1).log; exit 1; }
+	@echo "clock check: stops on $(notdir $(1)) as expected"
+endef
+
+.PHONY: test-clock-extraction
+test-clock-extraction: $(CHECK_LAYOUT) scripts/check_clocks.tcl scripts/check_clock_slew.tcl $(CLOCK_SCRIPTS)
+	@test -n "$(EXTRACTION_SPEFS)" -a -f $(CHECK_EXTRACTION)/report.json \
+	  || { echo "no extraction in $(CHECK_EXTRACTION) to break"; exit 1; }
+	@rm -rf $(EXTRACTION_TEST_DIR)
+	@mkdir -p $(addprefix $(EXTRACTION_TEST_DIR)/,missing/parasitics unreadable/parasitics bare/parasitics other/parasitics)
+
+	@if $(MAKE) --no-print-directory -k check-clocks check-clock-slew CHECK_EXTRACTION=$(EXTRACTION_TEST_DIR)/missing \
+	    CHECK_LOG_DIR=$(EXTRACTION_TEST_DIR)/missing > $(EXTRACTION_TEST_DIR)/missing.log 2>&1; then \
+	  echo "clock checks passed without the extraction"; exit 1; fi
+	@for check in check_clocks check_clock_slew; do for corner in slow fast; do for mode in func shift; do \
+	  log=$(EXTRACTION_TEST_DIR)/missing/$${check}_$${corner}_$${mode}.log; \
+	  grep -q "^Error: $$check.tcl.*its extraction at $$corner, .* is missing" $$log \
+	    || { echo "$$log does not stop on the missing extraction"; tail -3 $$log; exit 1; }; \
+	done; done; done
+	@echo "clock checks: stop without the extraction as expected"
+
+	@for spef in $(EXTRACTION_SPEFS); do \
+	  echo "not a SPEF" > $(EXTRACTION_TEST_DIR)/unreadable/parasitics/$$(basename $$spef); \
+	  awk '/^\*D_NET/ && ++nets == 2 {exit} {print}' $$spef > $(EXTRACTION_TEST_DIR)/bare/parasitics/$$(basename $$spef); \
+	  ln -s $$(realpath $$spef) $(EXTRACTION_TEST_DIR)/other/parasitics/; \
+	done
+	@cp $(CHECK_EXTRACTION)/report.json $(EXTRACTION_TEST_DIR)/unreadable/
+	@cp $(CHECK_EXTRACTION)/report.json $(EXTRACTION_TEST_DIR)/bare/
+	@echo '{"inputs": {}}' > $(EXTRACTION_TEST_DIR)/other/report.json
+	$(call broken_extraction,$(EXTRACTION_TEST_DIR)/unreadable,cannot be read)
+	$(call broken_extraction,$(EXTRACTION_TEST_DIR)/bare,gives no parasitics for)
+	$(call broken_extraction,$(EXTRACTION_TEST_DIR)/other,is not the extraction of)
 
 # the [power] sources of the sign-off configuration, from the final layout
 .PHONY: power-sources
