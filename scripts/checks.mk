@@ -95,6 +95,12 @@ clock-stages: $(CHECK_LAYOUT) scripts/clock_stages.tcl $(CLOCK_SCRIPTS)
 	done
 	@sed -n -e '/^clock stages of/p' -e '/^stage classes/,$$p' $(CLOCK_STAGES_LOG)
 
+# the report on a copy whose clk_sys reaches no register
+.PHONY: test-clock-stages
+CLOCK_STAGES_DAMAGE = tests/cases/clock_stages_damage.tcl
+test-clock-stages: $(CHECK_LAYOUT) scripts/clock_stages.tcl $(CLOCK_SCRIPTS) $(CLOCK_STAGES_DAMAGE)
+	$(call damaged_session,scripts/clock_stages.tcl,$(CLOCK_STAGES_DAMAGE),$(CHECK_LOG_DIR)/clock_stages_damage.log,clock stages)
+
 # The clock sessions of a routed layout must stop when the extraction is
 # missing, cannot be read, leaves routed nets out or is of another layout.
 # The broken copies take their file names from the real extraction, which
