@@ -416,12 +416,14 @@ its middle is not stored, counted or delineated, however many words are left
 of it. The port knows where a codeword starts from the ``mrx_last`` before it,
 which it reads in every clk_rx cycle, ready or not, through soft resets, clk_sys
 resets and clk_rx losses. Only rst_rx_n clears this: after rst_rx_n the port
-discards every word up to and including the first ``mrx_last`` that it reads,
-and it reads none in the first two clk_rx cycles after rst_rx_n rises. A rst_tx_n or
-rst_rx_n held low for longer than 16 clk_sys cycles also stops that domain's
-toggle flop, so the clock monitor reads the clock as stopped and the domain
-stays in reset until the monitor sees it running again, about 200 ns after the
-reset input rises.
+discards every word up to and including the first ``mrx_last`` that it reads.
+(It reads from the third clk_rx cycle after rst_rx_n rises, long before it is
+ready.) A rst_tx_n or rst_rx_n held low for longer than 16 clk_sys cycles also
+stops that domain's toggle flop, so the clock monitor reads the clock as
+stopped and the domain stays in reset until the monitor sees it running again,
+about 200 ns after the reset input rises. For clk_rx this is a loss, whose
+reset holds the receive side 32 clk_sys cycles longer: it is released about
+0.7 us after rst_rx_n rises.
 
 SOFT_RESET_SYS acts as rst_sys_n, but between frames as described above.
 SOFT_RESET_TX acts as rst_tx_n, except that the transmit port completes the
@@ -444,15 +446,21 @@ clk_sys handshake waits on a modem clock beyond this bound, so clk_sys is never
 blocked.
 
 A clk_rx loss finishes the codewords already stored, passes the words already
-written for the incomplete codeword through delineation as a bad codeword,
+written for the incomplete codeword through delineation as a bad codeword (a
+codeword is stored two clk_rx cycles after its ``mrx_last``; one that the stop
+cuts before then passes as bad without its last 64-bit word),
 counts the frame it cuts in RX_DROP_LOSS, and then resets the receive buffer
-as a unit. A declared loss always ends in this reset, even when clk_rx returns
+as a unit. A declared loss always ends in this reset, or in a clk_sys reset
+(rst_sys_n or SOFT_RESET_SYS) that comes first and resets the buffer as a unit
+too, even when clk_rx returns
 before the drain has finished, and the reset then lasts at least 32 clk_sys
 cycles. Words that arrive before it ends are discarded. When clk_rx is running
 again, the clk_rx side is released in step with it and delineation starts in
-HUNT. The words after the return up to the next ``mrx_last`` close the codeword
-that the loss cut, so they are discarded too, and the first codeword stored is
-the first that starts once the port is ready. A clk_tx loss without a stop request
+HUNT. The port goes by the last word that it read before the clock stopped:
+unless that word carried ``mrx_last``, the words after the return up to the
+next ``mrx_last`` close the codeword that the loss cut, so they are discarded
+too. The first codeword stored is the first that starts once the port is
+ready. A clk_tx loss without a stop request
 flushes the transmit buffer as a stop does. Its codeword in flight is cut, and
 when clk_tx returns the transmit port completes it with idle words and
 ``mtx_last``.
