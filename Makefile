@@ -40,4 +40,4 @@ extraction: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only parasitics --out $(SIGNOFF_RUN)
 
 # continuous integration: the README's test command
-ci: bench ci-flow equiv early check-floorplan test-check-floorplan test-check-floorplan-supply test-ci-checks
+ci: model-selftest bench ci-flow equiv early check-floorplan test-check-floorplan test-check-floorplan-supply test-ci-checks

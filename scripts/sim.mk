@@ -1,4 +1,5 @@
-# Simulation checks: scan shift, known outputs after reset, the stop-restart run
+# Simulation checks: the model's self-test, scan shift, known outputs after reset,
+# the stop-restart run
 
 SIM_DIR ?= build/sim
 GATE_NETLIST ?= build/flow/final/eyrie_frm.v
@@ -54,8 +55,15 @@ define sim_must_fail
 	  grep -E '$(3)' $(SIM_DIR)/$(1).log
 endef
 
-.PHONY: sim-checks scan-chains scan-shift test-scan-shift reset-x reset-x-gates test-reset-x \
+.PHONY: model-selftest sim-checks scan-chains scan-shift test-scan-shift reset-x reset-x-gates test-reset-x \
   stop-restart stop-restart-gates
+
+# the reference model against the specification's examples and rules
+MODEL_FILES = model/frm_model_pkg.sv model/frm_model_selftest.sv
+model-selftest:
+	$(call sim_run,model/selftest,frm_model_selftest,$(MODEL_FILES))
+	$(call sim_verdict,model/selftest,MODEL PASS,^MODEL)
+
 sim-checks: scan-shift test-scan-shift reset-x reset-x-gates test-reset-x stop-restart stop-restart-gates
 
 # scan chains walked in the netlist, then shifted through
