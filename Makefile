@@ -20,7 +20,7 @@ bench:
 # the whole sign-off: layout from a clean build, the hand-off views on the
 # sign-off extraction, the sign-off command with the committed record
 # compared, and the project's own checks with their failure tests
-SIGNOFF_OWN_CHECKS = layout-checks sim-checks check-handoff test-layout-checks test-scan-shift \
+SIGNOFF_OWN_CHECKS = model-selftest layout-checks sim-checks check-handoff test-layout-checks test-scan-shift \
   test-reset-x test-check-handoff test-antenna-check
 .PHONY: signoff signoff-record extraction
 signoff: extraction

@@ -121,12 +121,26 @@ test-reset-x:
 	$(call sim_must_fail,reset_damage/rtl,RESET X PASS,$(shell sed -n 's/^# expect: //p' $(RESET_DAMAGE)))
 	@echo "reset check: fails on $(RESET_DAMAGE) as expected"
 
-# the main bench's stop-restart run, on the RTL and the netlist
+# The main bench's stop-restart run, on the RTL for ten seeds and on the
+# netlist for the design's seed. Each run must pass and end under the cycle
+# bound. Seed 16 took the longest of the first sixteen before the stop
+# schedule was fixed.
 BENCH_SHOWN = ^\[[0-9.]+ ns\]|^BENCH|^FIGURE
-stop-restart:
+STOP_RESTART_SEEDS = 1 2 3 4 5 6 7 8 9 16
+STOP_RESTART_BOUND = 50000
+STOP_RESTART_TEST = $(filter-out +seed=%,$(STOP_RESTART_ARGS))
+
+stop-restart: $(addprefix stop-restart-seed-,$(STOP_RESTART_SEEDS))
+
+stop-restart-seed-%:
 	@test -n "$(STOP_RESTART_ARGS)" || { echo "stop-restart: design.json has no stop_restart run"; exit 1; }
-	$(call sim_run,bench/stop_restart_rtl,$(BENCH_TOP),$(SIM_RTL_FILES) $(BENCH_FILES),$(BENCH_INCLUDE),$(STOP_RESTART_ARGS))
-	$(call sim_verdict,bench/stop_restart_rtl,BENCH PASS,$(BENCH_SHOWN))
+	$(call sim_run,bench/stop_restart_rtl_$*,$(BENCH_TOP),$(SIM_RTL_FILES) $(BENCH_FILES),$(BENCH_INCLUDE),$(STOP_RESTART_TEST) +seed=$*)
+	@cycles=$$(sed -n 's/^FIGURE stop_restart_cycles \([0-9]*\)$$/\1/p' $(SIM_DIR)/bench/stop_restart_rtl_$*.log); \
+	  if [ -z "$$cycles" ]; then echo "stop-restart seed $*: no cycle count"; exit 1; fi; \
+	  if [ $$cycles -ge $(STOP_RESTART_BOUND) ]; then \
+	    echo "stop-restart seed $*: $$cycles clk_sys cycles, not under $(STOP_RESTART_BOUND)"; exit 1; fi; \
+	  echo "stop-restart seed $*: $$cycles clk_sys cycles, under $(STOP_RESTART_BOUND)"
+	$(call sim_verdict,bench/stop_restart_rtl_$*,BENCH PASS,^BENCH|^FIGURE)
 
 stop-restart-gates:
 	@test -n "$(STOP_RESTART_ARGS)" || { echo "stop-restart: design.json has no stop_restart run"; exit 1; }
