@@ -28,6 +28,9 @@ define run_stage
 	  echo "stage $(2): $$(( $$(date +%s) - start )) s" | tee $(LOG_DIR)/$(2).time
 endef
 
+# release 1.0's routed layout, the base of the functional ECO
+include flow/base.mk
+
 .PHONY: views synth floorplan pdn scan place stitch dpl cts grt drt eco antenna final
 
 # SRAM views
