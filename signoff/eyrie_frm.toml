@@ -3,9 +3,18 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/flow/synth/eyrie_frm.v"
+synth = "build/flow/synth_eco/eyrie_frm.v"
 def = "build/flow/final/eyrie_frm.def"
 gds = "build/flow/final/eyrie_frm.gds"
+
+# Release 1.1 is release 1.0's routed layout with a functional ECO (the
+# flow's base and function stages); the netlist above is release 1.0's
+# synthesized netlist with the same change.
+[frozen]
+start = "build/base/eyrie_frm.def"
+keep = ["placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
+except = ["u_rx/u_rx_port/start_q*"]
+reason = "the ECO's one new register, start_q of the receive port, is a new sink of open_q's clock leaf"
 
 # The flow's run-time copy of the LEF gives each input a gate area, so that
 # antennas on the nets into the macro are counted.
