@@ -21,7 +21,7 @@ bench:
 # sign-off extraction, the sign-off command with the committed record
 # compared, and the project's own checks with their failure tests
 SIGNOFF_OWN_CHECKS = model-selftest layout-checks sim-checks check-handoff test-layout-checks test-scan-shift \
-  test-reset-x test-check-handoff test-antenna-check
+  test-reset-x test-check-handoff test-antenna-check test-clock-stages equiv-final test-equiv-final eco-report
 .PHONY: signoff signoff-record extraction
 signoff: extraction
 	$(MAKE) handoff
