@@ -37,4 +37,7 @@ r06    2cd05ef   routed, GDS,    +0.50     0.00      +0.05     0 edges;   0     
 r07    4aa2fa5   routed, GDS,    +0.50     0.00      +0.05     0 edges;   0      316,970      r07_release.rst
                  SIGNOFF PASS                        (shift,   15 over              (cells)
                  (release 1.0)                       ff)       adjusted
+r08    0c4a703   r07's layout,   n/a       n/a       n/a       n/a        n/a    n/a          r08_extracted_clocks.rst
+                 clock checks
+                 on extraction
 =====  ========  ==============  ========  ========  ========  =========  =====  ===========  =================================

@@ -1,4 +1,4 @@
-r11: clock checks of release 1.0 on the sign-off extraction
+r08: clock checks of release 1.0 on the sign-off extraction
 ===========================================================
 
 The clock checks of the routed layout (clock skew and insertion, clock slew
@@ -21,10 +21,10 @@ line. The extraction figures come from commit 9050767. With ``<release>``
 for the release's build folder, the two runs were::
 
    make -k check-clocks check-clock-slew clock-stages \
-     CHECK_LAYOUT=<release>/flow/final/eyrie_frm.odb CHECK_LOG_DIR=build/r11/estimate
+     CHECK_LAYOUT=<release>/flow/final/eyrie_frm.odb CHECK_LOG_DIR=build/r08/estimate
    make -k layout-checks test-layout-checks clock-stages test-clock-stages \
      CHECK_LAYOUT=<release>/flow/final/eyrie_frm.odb \
-     SIGNOFF_RUN=<release>/signoff/parasitics CHECK_LOG_DIR=build/r11/final
+     SIGNOFF_RUN=<release>/signoff/parasitics CHECK_LOG_DIR=build/r08/final
 
 Every check and failure test passed in the second run. Each session's log
 now names the SPEF that it read::
