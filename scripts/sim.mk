@@ -56,7 +56,7 @@ define sim_must_fail
 endef
 
 .PHONY: model-selftest sim-checks scan-chains scan-shift test-scan-shift reset-x reset-x-gates test-reset-x \
-  stop-restart stop-restart-gates
+  stop-restart stop-restart-gates rx-overflow-loss
 
 # the reference model against the specification's examples and rules
 MODEL_FILES = model/frm_model_pkg.sv model/frm_model_selftest.sv
@@ -146,3 +146,13 @@ stop-restart-gates:
 	@test -n "$(STOP_RESTART_ARGS)" || { echo "stop-restart: design.json has no stop_restart run"; exit 1; }
 	$(call sim_run,bench/stop_restart_gates,$(BENCH_TOP),$(GATE_NETLIST) $(BENCH_FILES),$(BENCH_INCLUDE),$(STOP_RESTART_ARGS))
 	$(call sim_verdict,bench/stop_restart_gates,BENCH PASS,$(BENCH_SHOWN))
+
+# The full descriptor FIFO cases of rx_ready_mid_codeword, with the
+# interface's count of the codewords discarded whole and the bad mark on
+# the next one stored. The RTL loses both when a clk_rx loss or a receive
+# reset comes first, so this run fails and has its row in signoff/pending.
+# It stays out of the sign-off runs, where one failing run would stop the
+# coverage and mutant checks.
+rx-overflow-loss:
+	$(call sim_run,bench/rx_overflow_loss,$(BENCH_TOP),$(SIM_RTL_FILES) $(BENCH_FILES),$(BENCH_INCLUDE),+test=rx_ready_mid_codeword +seed=12 +overflow_exact)
+	$(call sim_verdict,bench/rx_overflow_loss,BENCH PASS,^\[[0-9.]+ ns\] ERROR|^BENCH)
