@@ -236,3 +236,8 @@ fails = "bench"
 name = "uncounted_cut_frame"
 patch = "tests/cases/fault_uncounted_cut_frame.patch"
 fails = "bench"
+
+[[fault]]
+name = "rx_tail_stored"
+patch = "tests/cases/fault_rx_tail_stored.patch"
+fails = "bench"
