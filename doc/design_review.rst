@@ -8,8 +8,10 @@ review of the plan added the cases R2-1 to R2-6. The last column names the
 bench run, assertion or layout run that covers each one. Bench runs are those
 of the top-level testbench (``+test=NAME``), all of which pass. A planted
 fault is a patch in tests/cases/ that the sign-off faults check applies to a
-copy of the project; the bench caught all seven in run r07. Layout figures
-come from the released layout and its whole sign-off run r07.
+copy of the project; the bench caught all seven in run r07, and all eight
+with release 1.1's ``rx_tail_stored`` in run r09. Layout figures come from the
+released layout and its whole sign-off run (r07 for release 1.0, r09 for
+release 1.1).
 
 First review
 ------------
@@ -113,4 +115,57 @@ R2-6   The plan did not say whether frames          medium    While the transmit
        offered during a retune wait or are                    ingress accepts, discards and counts        never blocked beyond a bound,
        dropped, so the switch could be stalled                whole frames, and transfer resumes at the   discarded frames counted in
        for 1 ms by a modem clock.                             first frame after release.                  TX_DROP_FLUSH
+=====  ===========================================  ========  ==========================================  ===================================
+
+Review of the release 1.1 receive change
+----------------------------------------
+
+The change of release 1.1 to the receive port (a register that follows where
+codewords start, cleared by rst_rx_n alone, and words taken only from a
+codeword that starts once the port is ready) was reviewed from the
+requirements, the interface and the change alone, without the RTL's history.
+Cases were worked through cycle by cycle and in a scratch simulation of the
+port, the receive buffer and the reset logic, against release 1.0's port as
+well. The change agreed with the interface in every case; one older count
+and five passages of the interface did not. The bench cases R1 to R5 are part
+of ``rx_ready_mid_codeword`` (tb/README.rst, section Receive start cases).
+
+=====  ===========================================  ========  ==========================================  ===================================
+id     case                                         severity  outcome                                     covered by
+=====  ===========================================  ========  ==========================================  ===================================
+RC-1   clk_rx stops just before, on or just after   high      agrees: a codeword stopped before its       bench ``rx_ready_mid_codeword``
+       the edge that takes a codeword's                       store passes as bad without its last        case R1, stop points 0 to 5;
+       ``mrx_last``.                                          64-bit word, and the port then goes by the  ``stop_restart``, receive counters
+                                                              last word it read before the stop.          after every clk_rx return
+RC-2   ``mrx_last`` on the first word after the     medium    agrees: it closes a codeword that began     bench ``rx_ready_mid_codeword``
+       port is ready.                                         before, which is discarded, unless the      case R2 (a tail of one word) for
+                                                              word before it was also a last word.        each of the six entries
+RC-3   A reset or clk_rx return while the           medium    agrees at the return. Open, older than the  bench ``rx_ready_mid_codeword``
+       descriptor FIFO holds 16 codewords and one             change: a codeword discarded whole reaches  case R3; ``make rx-overflow-loss``
+       is discarded whole.                                    RX_OVERFLOW and the next codeword's bad     fails and stands in signoff/pending
+                                                              mark only through that codeword's
+                                                              descriptor, so a loss or a receive reset
+                                                              before it loses both.
+RC-4   1- and 2-word codewords back to back around  medium    agrees: no codeword is joined in its        bench ``rx_ready_mid_codeword``
+       the moment the port is ready.                          middle, over 21 release phases at two       case R4, for four entries
+                                                              clk_rx rates.
+RC-5   SOFT_RESET_SYS or rst_sys_n during a clk_rx  medium    agrees in outcome. A clk_sys reset that     bench ``rx_ready_mid_codeword``
+       return.                                                comes first takes the place of the loss     case R5, with rst_sys_n and
+                                                              reset; the interface now says so.           SOFT_RESET_SYS, seven tails each
+RC-6   rst_rx_n in mid-codeword with ``mrx_last``   medium    agrees; the register is cleared by          bench ``rx_ready_mid_codeword``,
+       in the first cycles after it rises, and                rst_rx_n's own synchronizer, so power-up    entry rst_rx_n; ``make reset-x`` on
+       power-up.                                              needs nothing more.                         RTL and the final netlist
+RC-7   The interface gave the receive release       low       the interface's reset and clock-loss        bench ``rx_ready_mid_codeword``,
+       after rst_rx_n as about 200 ns (it is about            sections were corrected: release about 0.7  whose ready margin counts from the
+       0.7 us), did not say when a codeword counts            us after rst_rx_n, a codeword stored two    reset's end; cases R1 and R5
+       as stored, left out the clk_sys reset in               clk_rx cycles after its ``mrx_last``, a
+       place of the loss reset, and did not say               clk_sys reset in place of the loss reset,
+       which word the port goes by after a return.            the last word read before a stop.
+RC-8   The interface gives no bound for when the    low       open: no bound is stated; the bench waits   bench ``rx_ready_mid_codeword``,
+       receive port takes codewords after a                   a margin of its own after each clk_sys      entries rst_sys_n and
+       clk_sys reset ends.                                    reset.                                      SOFT_RESET_SYS
+RC-9   Release 1.0's port, which stores the rest    high      fixed in release 1.1.                       planted fault ``rx_tail_stored``,
+       of a codeword joined in its middle.                                                                caught by the bench; bench runs
+                                                                                                          ``rx_ready_mid_codeword`` and
+                                                                                                          ``stop_restart`` fail on it
 =====  ===========================================  ========  ==========================================  ===================================
