@@ -5,8 +5,12 @@ Eyrie-FRM is one flat hard block in sky130hd, 3,420.56 x 1,721.76 um
 (5.889 mm2), with eight SRAMs inside. Its signals are routed on met1 to met4
 and its supply straps run on met5, so nothing of the chip can be routed across
 it. All signal pins are on the north and east edges, and the supply is fed
-from the west and east ends of the met5 straps. Figures come from run r07,
-the whole sign-off run of release 1.0, unless another run is named.
+from the west and east ends of the met5 straps. Figures come from run r09,
+the whole sign-off run of release 1.1, unless another run is named. Release
+1.1 is release 1.0's layout (run r07) with one functional ECO in the receive
+port: three cells added and nine nets routed again, with pins, outline,
+placement and clock trees unchanged but for one new clk_rx sink, so the
+figures of the two releases differ by a few picoseconds at most.
 
 Pins
 ----
@@ -14,7 +18,8 @@ Pins
 The wide buses leave on the north edge on met2, in the order of the shared bus
 channel, with each modem clock among its own bus's pins. Control, resets and
 test pins are on the east edge on met3, with scan_clk at its north end. Pins
-are at least 2.76 um apart. Positions are pin centres in the layout of run r07
+are at least 2.76 um apart. Positions are pin centres in the layout of runs
+r07 and r09 alike
 (the outline fixed at RTL freeze), and the pin file of the hand-off views
 lists every one.
 
@@ -78,14 +83,16 @@ arrival at the registers, from which every port budget below counts.
 clock      latest sink   skew      mean      mean      mean
            at ss         at ss     at ss     at tt     at ff
 =========  ============  ========  ========  ========  ========
-clk_sys    3.42 ns       0.29 ns   3.25 ns   1.81 ns   1.21 ns
-clk_cfg    3.59 ns       0.25 ns   3.37 ns   1.77 ns   1.15 ns
-clk_tx     1.79 ns       0.13 ns   1.61 ns   0.90 ns   0.61 ns
-clk_rx     2.08 ns       0.09 ns   1.99 ns   1.12 ns   0.77 ns
-scan_clk   4.55 ns       0.36 ns   4.06 ns   2.29 ns   1.55 ns
+clk_sys    3.43 ns       0.33 ns   3.25 ns   1.81 ns   1.21 ns
+clk_cfg    3.50 ns       0.22 ns   3.37 ns   1.77 ns   1.15 ns
+clk_tx     1.71 ns       0.11 ns   1.61 ns   0.90 ns   0.61 ns
+clk_rx     2.01 ns       0.09 ns   1.99 ns   1.12 ns   0.77 ns
+scan_clk   4.31 ns       0.22 ns   4.06 ns   2.29 ns   1.55 ns
 =========  ============  ========  ========  ========  ========
 
-The latest sink and skew come from the project's clock check, the means
+The latest sink and skew come from the project's clock check on the sign-off
+extraction of the slow corner (release 1.0 gave them on parasitics estimated
+from the global route: clk_sys 3.42 ns, run r08 compares the two), the means
 from sign-off's clock check. The registers on port paths lie within 0.15 ns
 of the mean. The scan_clk skew is the spread of the means of its four
 trees. The chip's clock tree
@@ -141,7 +148,15 @@ rst_rx_n     clk_rx    receive port and buffer
 A modem domain leaves reset only once its clock runs. After rst_tx_n or
 rst_rx_n has been low for more than 16 clk_sys cycles, the block waits until
 its clock monitor sees that clock running again, about 200 ns after the input
-rises. STATUS bits TX_CLOCK_ACTIVE and RX_CLOCK_ACTIVE show when both sides
+rises; for clk_rx the loss reset then holds the receive side 32 clk_sys cycles
+more, about 0.7 us in all.
+
+The receive port follows where codewords start from the ``mrx_last`` of every
+word it sees, through every reset but rst_rx_n, and takes the first codeword
+that starts once it is ready. The rest of a codeword that it joins in its
+middle is discarded and not counted. After rst_rx_n it discards words up to
+and including the first ``mrx_last``, so the decoder loses at most that one
+codeword; it needs no reset of its own with rst_rx_n. STATUS bits TX_CLOCK_ACTIVE and RX_CLOCK_ACTIVE show when both sides
 are running, and no port accepts a transfer before its side is out of reset.
 
 Transmit stop and receive clock loss
@@ -170,7 +185,11 @@ already stored, passes the incomplete one on as a bad codeword, counts the cut
 frame in RX_DROP_LOSS and resets the receive buffer for at least 32 clk_sys
 cycles. Words that arrive before that reset ends are discarded. When clk_rx
 runs again, the receive side is released in step with it and delineation
-starts in HUNT. The decoder needs to do nothing.
+starts in HUNT. Words after the return up to the next ``mrx_last`` finish the
+codeword that the loss cut and are discarded too; the first codeword stored
+is the first that starts once the receive side is ready. The decoder needs to
+do nothing. (Release 1.0 stored the rest of the cut codeword as a codeword of
+its own, often a short or odd one counted in RX_BAD_CODEWORDS.)
 
 Test
 ----
@@ -235,7 +254,7 @@ both its west end (x = 0) and its east end (x = 3,420.56 um), where the
 block's drop was analysed.
 
 The block takes 3% of the supply on each rail for its own static drop, from
-the strap ends to the cells. Run r07 measured 0.20% (3.57 mV) on VDD and
+the strap ends to the cells. Runs r07 and r09 measured 0.20% (3.57 mV) on VDD and
 0.19% on VSS with 4 mW for each SRAM. The chip grid's drop up to the strap
 ends comes on top of that and is not included. The block draws about
 92.1 mW on the workload run at the typical corner, 65.3 mW of it in the
@@ -268,18 +287,20 @@ pin file              pin names, directions, layers, edges
 ====================  =======================================  =======================
 
 ``make check-handoff`` reads the LEF and each model in a small parent design
-and times the ports with the budgets above. In run r07 the parent's port
-slack was within 9 ps of the block's own at every corner, for example packet
-out setup 0.675 ns and packet in hold 0.380 ns at ss, and packet in hold
-0.060 ns at ff.
+and times the ports with the budgets above. In runs r07 and r09 the parent's
+port slack was within 9 ps of the block's own at every corner, for example
+packet out setup 0.675 ns and packet in hold 0.380 ns at ss, and packet in
+hold 0.060 ns at ff; modem receive, whose inputs the ECO touched, has 6.557 ns
+of setup and 1.167 ns of hold at ss in run r09.
 
 Estimates and open items
 ------------------------
 
 - The SRAMs have typical timing only. Every arc through them, at every corner,
   is an estimate with a 10% derate, and so are the power and the IR drop.
-- clk_sys insertion is 3.42 ns against 3.5 ns. The margin of 0.08 ns rests on
-  the tree's shape and can be used up by a change of placement.
+- clk_sys insertion is 3.43 ns on the sign-off extraction (3.42 ns on the
+  estimate) against 3.5 ns. The margin of 0.07 ns rests on the tree's shape
+  and can be used up by a change of placement.
 - The IR figure counts 4 mW for each SRAM, while the workload run gives them
   65.3 mW together, so the drop at the measured power has not been analysed.
 - The timing models are of mode func alone. In shift a parent times the block
