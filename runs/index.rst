@@ -40,4 +40,9 @@ r07    4aa2fa5   routed, GDS,    +0.50     0.00      +0.05     0 edges;   0     
 r08    0c4a703   r07's layout,   n/a       n/a       n/a       n/a        n/a    n/a          r08_extracted_clocks.rst
                  clock checks
                  on extraction
+r09    cc9594a   r07's layout    +0.50     0.00      +0.05     none       0      317,105      r09_release_1_1.rst
+                 with the ECO,                       (shift,   (ECO                 (cells)
+                 GDS, SIGNOFF                        ff)       routes 9
+                 PASS (release                                 nets)
+                 1.1)
 =====  ========  ==============  ========  ========  ========  =========  =====  ===========  =================================
