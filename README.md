@@ -11,46 +11,92 @@ AXI4-Stream. It is one flat block in sky130hd at 83.33 MHz, with eight
 
 ![Routed layout](doc/images/eyrie_frm_routed.png)
 
-The picture shows the released layout (`make picture-final`): the packet
+The picture shows the layout of release 1.1 (`make picture-final`), which is
+release 1.0's with three cells added: the packet
 buffer on the west of rows A and B, the transmit pair in row A and the receive
 pair in row B on the east, the logic in the bands between them, and the clock
 roots with the clk_cfg registers in the north band under the clk_sys pin.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is signed off. Its layout and every figure below come from run
-r07, a whole `make signoff` from an empty build folder in this checkout on
-commit 4aa2fa5, which ended in SIGNOFF PASS with the lock, goals and record
-checks applying (runs/r07_release.rst, with the report's closing lines).
-Later commits change documents only. signoff/pending holds no row.
+Release 1.1 is signed off. Its layout and every figure below come from run
+r09, a whole `make signoff` from an empty build folder in this checkout on
+commit cc9594a, which ended in SIGNOFF PASS with the lock, goals and record
+checks applying (runs/r09_release_1_1.rst, with the report's closing lines
+and the ECO's change report). Later commits change documents only.
+signoff/pending holds one row of the project's
+own, the count described under RC-3 below.
+
+What changed in function, and why. The receive port took the rest of a
+codeword as a codeword of its own when it became ready in the middle of one
+(after rst_rx_n, SOFT_RESET_RX, a clk_sys reset or a clk_rx return after loss
+of lock), so each loss of lock could add a short or odd codeword to
+RX_BAD_CODEWORDS, which the link's adaptive-modulation control reads, or
+store a partial codeword as a whole one. The interface (doc/interface.rst,
+section Resets) says the port takes the first codeword that starts once it is
+ready. In release 1.1 frm_rx_port has one more register, start_q, which
+follows whether the next word starts a codeword through every reset but
+rst_rx_n, and the port takes words only from a codeword that it saw start.
+The bench run `rx_ready_mid_codeword` and the receive counters of
+`stop_restart` failed on release 1.0's RTL (commit 43cceb3, bench 16 of 18
+runs) and pass on 1.1. A review of the change from the requirements, the
+interface and the change alone worked nine cases through it
+(doc/design_review.rst, RC-1 to RC-9); release 1.0's port is planted as the
+fault `rx_tail_stored`, which the bench catches.
+
+How it reached the layout. Release 1.1 is release 1.0's routed layout with a
+scripted functional ECO, not a new layout: `make base` builds release 1.0 by
+its own flow from commit 4aa2fa5 (named once, in flow/settings.tcl) and
+checks that its routed DEF has release 1.0's digest; flow/eco_function.tcl
+adds the three cells of the change (a scan flop beside open_q on its clock
+leaf, its enable mux, and an o21a at the old load of mrx_valid), places them
+beside their fan-in with every other cell locked and routes again only the
+nine nets whose pins changed. The timing ECO, antenna, fill and GDS stages
+follow unchanged: the timing ECO buffered the new long nets (10 buffers) and
+resized the two input buffers, and left setup and hold where they were. The
+netlist that sign-off compares with is release 1.0's synthesized netlist with
+the same change (flow/eco_netlist.py). Against release 1.0: 13 cells added,
+0 removed, 2 resized, 0 moved; 13 nets added, 6 reconnected, 10 of the base's
+routed again; one new clk_rx sink; die, rows and pins the same (`make
+eco-report`; sign-off's frozen check holds placement, pins, pin order,
+outline, ports and clock tree). The equivalence tool proves the final netlist
+equal to the RTL of release 1.1 (`make equiv-final`, exit 0) and fails on
+release 1.0's netlist (exit 1). The abstract differs from release 1.0's only
+in the antenna gate area of mrx_valid and mrx_last, from the resized input
+buffers.
+
+Release 1.0 stays buildable: check out commit 4aa2fa5 and run `make signoff`
+there, or run `make base` here for its routed layout alone. Its record is
+runs/r07_release.rst.
 
 ## Targets and results
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| setup slack, every mode and corner, extracted, 5% OCV | 0 ns or more | +0.497 ns (func, ss_100C_1v60); shift +9.53 ns | r07 | met |
-| hold slack, every mode and corner | 0 ns or more | +0.046 ns (shift, ff_n40C_1v95); func +0.067 ns | r07 | met |
-| recovery and removal on every asynchronous reset pin | met at both corners | removal +0.067 ns at ff and +0.231 ns at ss; recovery +4.74 ns at ss | r07 | met |
-| clock skew in each functional domain, SRAM pins included | 0.6 ns | clk_sys 0.29, clk_cfg 0.25, clk_tx 0.13, clk_rx 0.09 ns at ss | r07, check-clocks | met |
-| insertion delay | 3.5 ns; clk_cfg 4.0 ns from the clk_sys pin | clk_sys 3.42 ns, clk_cfg 3.59, clk_tx 1.79, clk_rx 2.08 ns at ss | r07, check-clocks | met |
-| clock slew | 150 ps at the typical corner; 0.75 ns in the constraints | 130 ps; at most 0.40 ns at ss | r07, clocks and check-clock-slew | met |
-| outline | 46% in a 2:1 rectangle, long side north; die 5.83 to 5.95 mm2 | core 3,400.32 x 1,700.00 um, die 5.889 mm2, 45.8% | r07, goals and check-utilization | met |
-| signals on met1 to met4, power on met4 and met5 | no other layer | signals met1 to met4; supply met5 straps, met4, met1 rails | r07, routing and check-floorplan | met |
-| static IR drop | 3% per rail, 4 mW per SRAM | 0.20% VDD, 0.19% VSS, fed at the strap ends (estimate) | r07 | met |
-| DRC, LVS, antennas, routing | clean | 0 DRC errors, LVS clean, 0 antenna nets, 0 router violations | r07 | met |
-| equivalence and RTL comparison of the final netlist | proved | equiv and rtl pass (scan_en held 0) | r07 | met |
-| bench runs | all pass | 17 of 17 on RTL; gatesim on the synthesized and final netlists | r07 | met |
-| coverage | 90% of lines and branches | 100% of 1,131 lines and 515 branches | r07 | met |
-| mutants | 85%, 70% in control | 28 of 30 (93.3%), 20 of 20 | r07 | met |
-| planted faults | each caught | 7 of 7 | r07 | met |
-| carrier throughput | at least 1,200 Mb/s | 1,200 Mb/s (workload run) | r07 | met |
-| scan | eight chains, shift through every chain | 8 chains of 724 and 725 flops; every chain shifts on the final netlist | r07, scan-shift | met |
-| control outputs after reset, four states | none unknown | none, on RTL and the final netlist | r07, reset-x | met |
-| stop-restart run | passes on RTL and the final netlist | 25 stops per modem clock in 47,744 clk_sys cycles; passes on both | r07, stop-restart | met |
-| hand-off views | views that a parent can read | slow, typical and fast models within 9 ps of the block's port slack | r07, check-handoff | met |
-| size | about 28,000 placed cells (the plan's size section); ceiling 72,000 | 19,066 synthesized, 316,970 um2 of cells | r07 | met |
-| power (workload run, typical corner) | no limit | 92.1 mW, 65.3 mW of it the SRAMs (estimate) | r07 | figure |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | r07 | met |
+| setup slack, every mode and corner, extracted, 5% OCV | 0 ns or more | +0.497 ns (func, ss_100C_1v60); shift +9.53 ns | r09 | met |
+| hold slack, every mode and corner | 0 ns or more | +0.046 ns (shift, ff_n40C_1v95); func +0.067 ns | r09 | met |
+| recovery and removal on every asynchronous reset pin | met at both corners | met in every mode and corner (sign-off slack) | r09 | met |
+| clock skew in each functional domain, SRAM pins included | 0.6 ns | clk_sys 0.33, clk_cfg 0.22, clk_tx 0.11, clk_rx 0.09 ns at ss, on the sign-off extraction | r09, check-clocks | met |
+| insertion delay | 3.5 ns; clk_cfg 4.0 ns from the clk_sys pin | clk_sys 3.432 ns, clk_cfg 3.50, clk_tx 1.71, clk_rx 2.01 ns at ss, on the sign-off extraction (3.420 ns for clk_sys on the estimate, as release 1.0 gave it) | r09, check-clocks; r08 | met |
+| clock slew | 150 ps at the typical corner; 0.75 ns in the constraints | 130 ps; at most 0.38 ns at ss on the extraction | r09, clocks and check-clock-slew | met |
+| outline | 46% in a 2:1 rectangle, long side north; die 5.83 to 5.95 mm2 | core 3,400.32 x 1,700.00 um, die 5.889 mm2, 45.8% | r09, goals and check-utilization | met |
+| signals on met1 to met4, power on met4 and met5 | no other layer | signals met1 to met4; supply met5 straps, met4, met1 rails | r09, routing; r07, check-floorplan | met |
+| static IR drop | 3% per rail, 4 mW per SRAM | 0.20% (3.57 mV), fed at the strap ends (estimate) | r09 | met |
+| DRC, LVS, antennas, routing | clean | 0 DRC errors, LVS clean, 0 antenna nets, 0 router violations | r09 | met |
+| equivalence and RTL comparison of the final netlist | proved | equiv (with release 1.0's netlist plus the ECO) and rtl pass (scan_en held 0); `make equiv-final` proves the final netlist equal to the RTL, exit 0 | r09 | met |
+| layout against release 1.0 (the ECO) | only the change | 13 cells added, 0 removed, 2 resized, 0 moved; 10 nets of the base routed again; one new clock sink; die, rows and pins the same | r09, frozen and eco-report | met |
+| bench runs | all pass | 18 of 18 on RTL; gatesim on the synthesized and final netlists | r09 | met |
+| coverage | 90% of lines and branches | 100% of 1,136 lines, 99.8% of 518 branches (the missed one is in frm_tx_buffer) | r09 | met |
+| mutants | 85%, 70% in control | 29 of 30 (96.7%), 20 of 20 in control | r09 | met |
+| planted faults | each caught | 8 of 8, release 1.0's receive port among them | r09 | met |
+| carrier throughput | at least 1,200 Mb/s | 1,200 Mb/s (workload run) | r09 | met |
+| scan | eight chains, shift through every chain | 8 chains of 724 to 726 flops (the new register in chain 7); every chain shifts on the final netlist | r09, scan-shift | met |
+| control outputs after reset, four states | none unknown | none, on RTL and the final netlist | r09, reset-x | met |
+| stop-restart run | under 50,000 clk_sys cycles; passes on RTL and the final netlist | 25 stops per modem clock; ten seeds on RTL in 41,395 to 43,686 cycles, receive counters checked after every clk_rx return; seed 2 passes on the final netlist; 43,150 in sign-off's bench | r09, stop-restart | met |
+| hand-off views | views that a parent can read | slow, typical and fast models within 9 ps of the block's port slack | r09, check-handoff | met |
+| size | about 28,000 placed cells (the plan's size section); ceiling 72,000 | 19,069 synthesized (release 1.0's 19,066 and the ECO's three), 317,105 um2 of cells | r09 | met |
+| power (workload run, typical corner) | no limit | 92.1 mW, 65.3 mW of it the SRAMs (estimate) | r09 | figure |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | r09 | met |
 
 Slack, power and IR-drop figures rest on the typical-only SRAM model and are
 estimates.
@@ -64,34 +110,59 @@ modes func and shift with a reason on every exception; the flow from
 synthesis to GDS (scan flops and eight chains with lockup latches, clock trees
 with the clk_cfg divider at the clk_sys root, repair in both modes and
 corners, routing on met1 to met4, an ECO stage and an antenna round on the
-routed layout, fill and the GDS merge); the hand-off views and their check in
-a parent design; the project's own checks (floorplan and scan, supply layers,
-scan shift, four-state reset, stop-restart on RTL and netlist, clock skew and
-insertion, clock slew, utilization, hand-off views, antennas), each seen to
-fail on a damaged input.
+routed layout, fill and the GDS merge); release 1.0's layout rebuilt from its
+commit and the functional ECO of release 1.1 on it, with its change report
+and its equivalence with the RTL; the hand-off views and their check in a
+parent design; the project's own checks (floorplan and scan, supply layers,
+scan shift, four-state reset, the model's self-test, stop-restart for ten
+seeds on RTL and one on the netlist, clock skew and insertion and clock slew
+on the sign-off extraction, utilization, hand-off views, antennas, the final
+netlist's equivalence), each seen to fail on a damaged input.
 
-RTL freeze: the RTL is frozen at commit 2d1b68b, its last change. A later RTL
-change needs a reason from a report, a review or a failing test, named in its
-commit.
+RTL freeze: the RTL was frozen at commit 2d1b68b for release 1.0; its one
+later change is the receive port's (commit 6931b63), whose reason is the
+failing bench run `rx_ready_mid_codeword`. A later RTL change needs a reason
+from a report, a review or a failing test, named in its commit, and reaches
+the layout as a functional ECO.
 
-Nothing stands in signoff/pending. These weaknesses are known and listed:
+One row stands in signoff/pending, the project's own check `make
+rx-overflow-loss`: a codeword discarded whole while 16 are held reaches
+RX_OVERFLOW, and the bad mark of the next stored codeword, only through that
+next codeword's descriptor, so a clk_rx loss, rst_rx_n or SOFT_RESET_RX before
+it loses both (design review RC-3). Release 1.0 does the same; the fix would
+be a second RTL change and ECO, and is left for a later release. These
+weaknesses are known and listed:
 
-- clk_sys insertion is 3.42 ns against 3.5 ns, a margin of 0.08 ns. Trials on
-  the same RTL moved it between 3.37 and 4.43 ns with the shape of the tree
-  (runs r05d and r07), so a placement change can use up the margin.
-- Two mutants survive: the Gray copy's clear at release, which is stale for
-  12 ns and read by clk_tx one edge later, and the packet buffer's bank select
-  loaded every cycle, which no read address shows. tb/README.rst gives the
-  argument for each.
+- clk_sys insertion is 3.432 ns on the sign-off extraction (3.420 ns on the
+  global-route estimate) against 3.5 ns, a margin of 0.07 ns. Trials on the
+  same RTL moved it between 3.37 and 4.43 ns with the shape of the tree (runs
+  r05d and r07), so a new layout can use up the margin; the ECO of release
+  1.1 did not touch the clk_sys tree.
+- One mutant survives: the Gray copy's clear at release, which is stale for
+  12 ns and read by clk_tx one edge later (tb/README.rst gives the argument).
+  Of the 30 mutants drawn, one touches the new receive logic (word_valid
+  inverted as low_q's load enable, caught); none changes start_q or
+  word_valid's own expression, and sign-off cannot aim mutants at them. The
+  broken copies of the new logic that the bench was tried on by hand are in
+  tb/README.rst.
+- The bench case for a return while 16 codewords are held (RC-3) cannot
+  reach that state at a return, since every return resets the buffer as a
+  unit; it meets the full FIFO at the reset's entry instead. The short
+  codewords around the ready moment (RC-4) bound the bad codewords rather than
+  count them, since the ready moment is not seen at the ports. The rule that
+  a codeword is stored two clk_rx edges after its `mrx_last` lives in the
+  bench, not in the model.
 - No bench run toggles scan_clk, so scan is covered by the scan shift
   simulation on the final netlist alone. No test patterns exist.
-- The stop-restart run with seed 16 takes 52,669 clk_sys cycles, over the
-  50,000 of the specification; the sign-off seed 2 takes 47,744.
-- The receive port, when it becomes ready in the middle of a codeword, keeps
-  the tail as a codeword of its own if it is even and at least 60 words long,
-  where the interface says it takes the first codeword that starts once ready.
-  No test shows it, and neither the RTL nor the interface has been changed.
-- The model's self-test runs from no make target.
+- The stop-restart run's bound of 50,000 clk_sys cycles is measured, not
+  proven: its count of stops and its traffic are fixed and only the phases are
+  random, and 30 seeds on RTL took 41,097 to 44,212 cycles.
+- The interface gives no bound for when the receive port takes codewords
+  after a clk_sys reset (design review RC-8); the bench waits a margin of its
+  own, as it does after a loss, whose reset has a minimum length only.
+- The ECO's new nets made the timing ECO resize the input buffers of
+  mrx_valid and mrx_last (buf_6 to clkbuf_1 and buf_2), so the abstract's
+  antenna gate area of these two pins differs from release 1.0's.
 - The router's own antenna check credits the driver's diffusion to nets into
   SRAM pins, where sign-off does not, so OpenROAD's check of the routed DEF
   stands in for it in the flow (tools/README.rst).
@@ -104,26 +175,37 @@ The test command, which CI runs on a clean checkout:
 
     make ci
 
-It runs `signoff run signoff/eyrie_frm.toml --only lock,design,bench,coverage,mutants`,
-the flow through detailed placement with its checks in both modes (no
+It runs the model's self-test, `signoff run signoff/eyrie_frm.toml --only
+lock,design,bench,coverage,mutants`, the flow of the present RTL through
+detailed placement with its checks in both modes (no
 unconstrained endpoint, no constraint that matches nothing, legal macros,
 every supply connected), equivalence of the placed netlist with the RTL,
 `signoff run --early` on the placed DEF, and the floorplan, scan and
-supply-layer check together with its tests on damaged layouts. On a clean
-clone of 2be6f4e with an empty HOME it passed in 26 minutes, 12 of them in
-the bench and 11 in the mutants, over the 20 minutes that CI aims at.
+supply-layer check together with its tests on damaged layouts. CI does not
+build the released layout, which needs the repository's history for release
+1.0's commit. On a clean clone of cc9594a with an empty HOME it passed in 28
+minutes, beside the sign-off run r09 on the same machine, over the 20 minutes
+that CI aims at: the bench, coverage and mutants build the testbench three
+times (about 11 minutes each on their own).
 
-The whole flow and sign-off run outside CI with `make signoff`. It builds the
-layout from synthesis to GDS in build/flow/final (`make final`), runs the
+The whole flow and sign-off run outside CI with `make signoff`. It builds
+release 1.0's routed layout from its commit (`make base`), applies the
+functional ECO and the stages after it to GDS in build/flow/final (`make
+final`), runs the
 sign-off extraction alone (`make extraction`), builds the hand-off views on
 it (`make handoff`), runs `signoff run signoff/eyrie_frm.toml` with the
 committed record compared, and then the project's own checks and their
-failure tests. It takes about an hour on 8 cores, most of it in the sign-off
-command. `make signoff-record` renews runs/signoff.csv after a change that
+failure tests. It takes about an hour and a quarter on 8 cores, most of it
+in the sign-off command. `make signoff-record` renews runs/signoff.csv after a change that
 moves the main figures.
 
-Single stages: `make synth`, `floorplan`, `pdn`, `scan`, `place`, `stitch`,
-`dpl`, `cts`, `grt`, `drt`, `eco`, `antenna`, `final`; `make report` gives
+Single stages: `make base`, `function` (the functional ECO), `eco`,
+`antenna`, `final`, and for the present RTL's own flow `make synth`,
+`floorplan`, `pdn`, `scan`, `place`, `stitch`, `dpl`, `cts`, `grt`, `drt`
+(`make final ECO_BASE=build/flow/11_drt.odb` routes the present RTL in full,
+for a trial, which is not the release); `make eco-report` counts the layout's
+changes against release 1.0, `make equiv-final` proves the final netlist equal
+to the RTL, `make report` gives
 placed timing and congestion, `make clock-stages` the stages of the latest
 clk_sys sinks, `make power-sources` the sign-off feed points, and
 `make picture-final` the picture above. A stage is rebuilt when the content of
