@@ -12,7 +12,7 @@ AXI4-Stream. It is one flat block in sky130hd at 83.33 MHz, with eight
 ![Routed layout](doc/images/eyrie_frm_routed.png)
 
 The picture shows the layout of release 1.1 (`make picture-final`), which is
-release 1.0's with three cells added: the packet
+release 1.0's with the ECO's three cells and ten buffers added: the packet
 buffer on the west of rows A and B, the transmit pair in row A and the receive
 pair in row B on the east, the logic in the bands between them, and the clock
 roots with the clk_cfg registers in the north band under the clk_sys pin.
@@ -24,8 +24,8 @@ r09, a whole `make signoff` from an empty build folder in this checkout on
 commit cc9594a, which ended in SIGNOFF PASS with the lock, goals and record
 checks applying (runs/r09_release_1_1.rst, with the report's closing lines
 and the ECO's change report). Later commits change documents only.
-signoff/pending holds one row of the project's
-own, the count described under RC-3 below.
+signoff/pending holds one row of the project's own, the count described
+under RC-3 below.
 
 What changed in function, and why. The receive port took the rest of a
 codeword as a codeword of its own when it became ready in the middle of one
