@@ -227,10 +227,30 @@ RX_BAD_CODEWORDS the bad ones among them.
 
 The receive buffer holds 512 words of 64 bits and up to 16 codewords. A word
 that finds it full is discarded, and so is every later word of that codeword.
-The codeword is then stored as bad with the words that fit, and RX_OVERFLOW is
-incremented. A codeword that starts while 16 are already held is discarded
-whole, RX_OVERFLOW is incremented, and the next stored codeword is marked bad,
-so no frame is joined across the gap.
+The codeword is then stored as bad with the words that fit. A codeword that
+starts while 16 are already held is discarded whole, and the next stored
+codeword is marked bad, so no frame is joined across the gap.
+
+RX_OVERFLOW counts each codeword that loses words in either way, once. The
+count belongs to the clk_rx edge at which the port takes the codeword's first
+lost word, that is, finds the buffer or the descriptor FIFO full, and it
+reaches RX_OVERFLOW within 8 clk_sys cycles of that edge, whatever follows:
+a clk_rx loss, rst_rx_n or SOFT_RESET_RX after that edge does not lose it,
+nor does a stop of clk_rx. Only a clk_sys reset, which clears every counter,
+does. Two codewords discarded one after the other count 2.
+
+When a clk_rx loss, rst_rx_n or SOFT_RESET_RX comes after a codeword
+discarded whole and before the next codeword is stored, no codeword is marked
+bad for that gap. The reset already starts delineation again in HUNT and
+counts the frame in progress in RX_DROP_LOSS, so no frame is joined across
+the gap, and a frame cut there is counted once, in RX_DROP_LOSS, and not in
+RX_DROP_BAD_CODEWORD. The first codeword stored after the reset is bad only
+for a reason of its own.
+
+Releases 1.0 and 1.1 carry the overflow count with the next stored
+codeword's descriptor, so that a clk_rx loss, rst_rx_n or SOFT_RESET_RX
+before that codeword is stored loses the count. Release 1.2 counts as given
+here.
 
 Delineation
 ~~~~~~~~~~~
@@ -410,7 +430,11 @@ rst_rx_n      The receive port and the receive buffer are reset. The frame
 
 The receive port takes the first codeword that starts once its side of the
 buffer is ready again, at most 8 clk_rx cycles after rst_rx_n or the internal
-receive reset ends. Words that arrive before then are discarded, and so is the
+receive reset ends. After a clk_sys reset (rst_sys_n or SOFT_RESET_SYS) it is
+ready again at most 8 clk_sys cycles and then 4 clk_rx cycles after the reset
+ends: after rst_sys_n rises, or after the clk_cfg edge that ends the
+SOFT_RESET_SYS pulse, from which its bit reads 0. A codeword whose first word
+comes later is taken. Words that arrive before then are discarded, and so is the
 rest of a codeword that began before then: a codeword that the port joins in
 its middle is not stored, counted or delineated, however many words are left
 of it. The port knows where a codeword starts from the ``mrx_last`` before it,
