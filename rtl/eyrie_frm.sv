@@ -89,7 +89,6 @@ module eyrie_frm (
   logic tx_rst_n;
   logic tx_port_rst_n;
   logic rx_rst_n;
-  logic rx_port_rst_n;
 
   // clock status and stop handshakes
   logic tx_clock_active;
@@ -153,7 +152,6 @@ module eyrie_frm (
     .tx_rst_n        (tx_rst_n),
     .tx_port_rst_n   (tx_port_rst_n),
     .rx_rst_n        (rx_rst_n),
-    .rx_port_rst_n   (rx_port_rst_n),
     .tx_clock_active (tx_clock_active),
     .rx_clock_active (rx_clock_active),
     .rx_clock_lost   (rx_clock_lost),
@@ -265,7 +263,6 @@ module eyrie_frm (
     .sys_rst_n             (sys_rst_n),
     .clk_rx                (clk_rx_root),
     .rx_rst_n              (rx_rst_n),
-    .rx_port_rst_n         (rx_port_rst_n),
     .test_mode             (test_mode),
     .scan_en               (scan_en),
     .mrx_data              (mrx_data),

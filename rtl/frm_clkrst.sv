@@ -27,7 +27,6 @@ module frm_clkrst (
   output logic tx_rst_n,
   output logic tx_port_rst_n,
   output logic rx_rst_n,
-  output logic rx_port_rst_n,
   output logic tx_clock_active,
   output logic rx_clock_active,
   output logic rx_clock_lost,
@@ -42,6 +41,7 @@ module frm_clkrst (
 
   logic cfg_clock_enable;
   logic sys_port_rst_n;
+  logic rx_port_rst_n;
   logic divider_run_q;
   logic divider_next;
   logic divider_q;

@@ -7,7 +7,6 @@ module frm_rx_path #(
   input  logic        sys_rst_n,
   input  logic        clk_rx,
   input  logic        rx_rst_n,
-  input  logic        rx_port_rst_n,
   input  logic        test_mode,
   input  logic        scan_en,
 
@@ -110,7 +109,6 @@ module frm_rx_path #(
   frm_rx_port u_rx_port (
     .clk_rx          (clk_rx),
     .rx_rst_n        (rx_rst_n),
-    .start_rst_n     (rx_port_rst_n),
     .active          (rx_active),
     .mrx_data        (mrx_data),
     .mrx_valid       (mrx_valid),

@@ -2,13 +2,10 @@
 // words, and each mrx_last closes a codeword with a descriptor of its stored
 // length, its bad flag and the overflow events since the last descriptor. A
 // codeword of the wrong length, one cut by a full buffer and the one after a
-// codeword that could not be stored at all are marked bad. The port follows
-// the codeword starts through every reset but rst_rx_n, and joins none in its
-// middle: words are taken from the first codeword that starts while active.
+// codeword that could not be stored at all are marked bad.
 module frm_rx_port (
   input  logic        clk_rx,
   input  logic        rx_rst_n,
-  input  logic        start_rst_n,
   input  logic        active,
 
   input  logic [31:0] mrx_data,
@@ -38,10 +35,8 @@ module frm_rx_port (
   logic        long_q;
   logic        gap_q;
   logic [8:0]  discards_q;
-  logic        start_q;
 
   // this word
-  logic        word_valid;
   logic        take;
   logic        complete;
   logic        dropping;
@@ -54,17 +49,7 @@ module frm_rx_port (
   logic        stored_any;
   logic        length_ok;
 
-  // the next word starts a codeword
-  always_ff @(posedge clk_rx or negedge start_rst_n) begin
-    if (!start_rst_n) begin
-      start_q <= 1'b0;
-    end else if (mrx_valid) begin
-      start_q <= mrx_last;
-    end
-  end
-
-  assign word_valid = mrx_valid & (open_q | start_q);
-  assign take = word_valid & active;
+  assign take = mrx_valid & active;
   assign complete = half_q | mrx_last;
 
   // a codeword that starts while the descriptor FIFO is full is dropped whole
@@ -100,7 +85,7 @@ module frm_rx_port (
       long_q <= 1'b0;
       gap_q <= 1'b0;
       discards_q <= '0;
-    end else if (word_valid) begin
+    end else if (mrx_valid) begin
       half_q <= !complete;
       open_q <= !mrx_last;
       if (mrx_last) begin
@@ -120,7 +105,7 @@ module frm_rx_port (
   end
 
   always_ff @(posedge clk_rx) begin
-    if (word_valid) begin
+    if (mrx_valid) begin
       low_q <= mrx_data;
     end
   end
