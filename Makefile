@@ -2,35 +2,48 @@
 
 include tools/tools.mk
 
-# layout flow through detailed placement, with its checks
+# layout flow of the frozen design, release 1.0, through GDS
 include flow/flow.mk
+
+# functional ECOs on release 1.0's layout, one level each
+include eco/eco.mk
 
 # own checks on the layout and its netlist
 include scripts/checks.mk
 include scripts/sim.mk
 
-# sign-off checks on the sources alone
-SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
+SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
 SIGNOFF_JOBS ?= 8
+LATEST = $(call eco_level,$(ECO_LATEST))
 
+# sign-off checks of the latest release on its sources alone
 .PHONY: bench ci
-bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
+bench: eco-sources-$(ECO_LATEST)
+	signoff run signoff/$(DESIGN_NAME)_$(ECO_LATEST).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/bench
 
-# the whole sign-off: layout from a clean build, the hand-off views on the
-# sign-off extraction, the sign-off command with the committed record
-# compared, and the project's own checks with their failure tests
+# The whole sign-off of the latest release: every level from a clean build,
+# then on the latest level the hand-off views on the sign-off extraction,
+# the sign-off command with the committed record compared, and the
+# project's own checks with their failure tests.
 SIGNOFF_OWN_CHECKS = model-selftest layout-checks sim-checks check-handoff test-layout-checks test-scan-shift \
   test-reset-x test-check-handoff test-antenna-check test-clock-stages equiv-final test-equiv-final eco-report
-.PHONY: signoff signoff-record extraction
-signoff: extraction
+.PHONY: signoff signoff-record signoff-level signoff-level-record extraction
+signoff: eco-flow-$(ECO_LATEST)
+	$(MAKE) --no-print-directory $(LATEST) signoff-level
+
+signoff-record: eco-flow-$(ECO_LATEST)
+	$(MAKE) --no-print-directory $(LATEST) signoff-level-record
+
+# the same on the level that the variables name (release 1.0 without them)
+signoff-level: extraction
 	$(MAKE) handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 	$(MAKE) -k $(SIGNOFF_OWN_CHECKS)
 
 # The same run renews runs/signoff.csv, to be committed, after a change that
 # moves the main figures.
-signoff-record: extraction
+signoff-level-record: extraction
 	$(MAKE) handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
 
@@ -40,4 +53,5 @@ extraction: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only parasitics --out $(SIGNOFF_RUN)
 
 # continuous integration: the README's test command
-ci: model-selftest bench ci-flow equiv early check-floorplan test-check-floorplan test-check-floorplan-supply test-ci-checks
+ci: bench ci-flow equiv early check-floorplan test-check-floorplan test-check-floorplan-supply test-ci-checks
+	$(MAKE) --no-print-directory $(LATEST) model-selftest

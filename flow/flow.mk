@@ -3,7 +3,8 @@
 DESIGN_NAME = eyrie_frm
 export FLOW_DIR ?= build/flow
 LOG_DIR = $(FLOW_DIR)/logs
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON ?= design.json
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SRAM_VIEWS = $(FLOW_DIR)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
   $(FLOW_DIR)/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 FUNC_SDC = constraints/eyrie_frm_func.sdc
@@ -27,9 +28,6 @@ define run_stage
 	@start=$$(date +%s); $(3) $(PNR) $(1) > $(LOG_DIR)/$(2).log 2>&1 || { tail -40 $(LOG_DIR)/$(2).log; exit 1; }; \
 	  echo "stage $(2): $$(( $$(date +%s) - start )) s" | tee $(LOG_DIR)/$(2).time
 endef
-
-# release 1.0's routed layout, the base of the functional ECO
-include flow/base.mk
 
 .PHONY: views synth floorplan pdn scan place stitch dpl cts grt drt eco antenna final
 
@@ -100,28 +98,6 @@ drt: $(FLOW_DIR)/11_drt.odb
 $(FLOW_DIR)/11_drt.odb: $(FLOW_DIR)/10_grt.odb $(call content,flow/detail_route.tcl)
 	$(call run_stage,flow/detail_route.tcl,11_drt)
 
-# Functional ECO of release 1.1 on release 1.0's routed layout: the cells and
-# nets of the RTL change, placed beside their fan-in with every other cell
-# locked, and only the touched nets routed again. The synthesized netlist that
-# sign-off compares the layout with is release 1.0's with the same change.
-# The timing ECO, antenna, fill and GDS stages follow as for any routed
-# layout. ECO_BASE=$(FLOW_DIR)/11_drt.odb routes the present RTL in full
-# instead, for a trial.
-ECO_FUNCTION_DIR = $(FLOW_DIR)/eco_function
-ECO_BASE ?= $(FLOW_DIR)/11_function.odb
-ECO_SYNTH = $(FLOW_DIR)/synth_eco/$(DESIGN_NAME).v
-.PHONY: function
-function: $(FLOW_DIR)/11_function.odb $(ECO_SYNTH)
-$(FLOW_DIR)/11_function.odb: $(BASE_ODB) $(call content,flow/eco_function.tcl flow/libraries.tcl flow/settings.tcl) $(SRAM_VIEWS)
-	@rm -rf $(ECO_FUNCTION_DIR) && mkdir -p $(ECO_FUNCTION_DIR)
-	$(call run_stage,flow/eco_function.tcl,11_function,ECO_FUNCTION_IN=$(BASE_ODB) ECO_FUNCTION_OUT=$@ ECO_FUNCTION_DIR=$(ECO_FUNCTION_DIR))
-	@grep -E '^eco function: [0-9]+ (instances|nets)' $(LOG_DIR)/11_function.log
-
-$(ECO_SYNTH): $(BASE_SYNTH) $(call content,flow/eco_netlist.py)
-	@mkdir -p $(dir $@) $(LOG_DIR)
-	@python3 flow/eco_netlist.py $< $@ > $(LOG_DIR)/11_function_netlist.log || { cat $(LOG_DIR)/11_function_netlist.log; exit 1; }
-	@cat $(LOG_DIR)/11_function_netlist.log
-
 # ECO on the routed layout
 # Each mode is timed at each corner in a session of its own, because a
 # generated clock's latency mixes the corners where several are loaded. A
@@ -155,6 +131,8 @@ define run_eco
 	@echo "stage $(4): $$(( $$(date +%s) - $$(cat $(3)/start) )) s" | tee $(LOG_DIR)/$(4).time
 endef
 
+# A functional ECO's level gives its own routed layout as ECO_BASE.
+ECO_BASE ?= $(FLOW_DIR)/11_drt.odb
 eco: $(FLOW_DIR)/11_eco.odb
 $(FLOW_DIR)/11_eco.odb: $(ECO_BASE) $(call content,$(ECO_SOURCES))
 	$(call run_eco,$<,$@,$(FLOW_DIR)/eco,11_eco)
@@ -243,7 +221,7 @@ test-eco-again: $(FLOW_DIR)/11_eco.odb
 
 # fill, final views and the GDS
 FINAL_DIR = $(FLOW_DIR)/final
-final: $(FINAL_DIR)/$(DESIGN_NAME).gds $(ECO_SYNTH)
+final: $(FINAL_DIR)/$(DESIGN_NAME).gds
 $(FINAL_DIR)/$(DESIGN_NAME).odb: $(FLOW_DIR)/11_antenna.odb $(call content,flow/final.tcl)
 	$(call run_stage,flow/final.tcl,12_final)
 
@@ -277,6 +255,9 @@ $(FLOW_DIR)/reports/7_dpl.png: $(FLOW_DIR)/7_dpl.odb $(call content,flow/picture
 # hand-off views, and their check in a parent design
 include flow/handoff.mk
 
+# release 1.0's routed layout, the base of the functional ECOs
+include flow/base.mk
+
 # the routed layout, with its signal wires
 picture-final: $(FLOW_DIR)/reports/final.png
 $(FLOW_DIR)/reports/final.png: $(FINAL_DIR)/$(DESIGN_NAME).odb $(call content,flow/picture.tcl)
@@ -292,32 +273,6 @@ equiv: $(FLOW_DIR)/7_dpl.odb
 	$(EQUIV_CHECK) $(FLOW_DIR)/7_dpl.v $(FLOW_DIR)/synth/files.txt $(FLOW_DIR)/synth/stages $(FLOW_DIR)/equiv \
 	  > $(LOG_DIR)/equiv.log 2>&1 || { tail -30 $(LOG_DIR)/equiv.log; exit 1; }
 	@tail -3 $(LOG_DIR)/equiv.log
-
-# equivalence of the final netlist, release 1.0's layout with the functional
-# ECO, with the present RTL; it must fail on release 1.0's own netlist
-.PHONY: equiv-final test-equiv-final
-equiv-final: $(FINAL_DIR)/$(DESIGN_NAME).gds $(FLOW_DIR)/synth/$(DESIGN_NAME).v
-	@mkdir -p $(LOG_DIR)
-	@$(EQUIV_CHECK) $(FINAL_DIR)/$(DESIGN_NAME).v $(FLOW_DIR)/synth/files.txt $(FLOW_DIR)/synth/stages $(FLOW_DIR)/equiv_final \
-	  > $(LOG_DIR)/equiv_final.log 2>&1 || { tail -30 $(LOG_DIR)/equiv_final.log; exit 1; }
-	@grep -E 'Verdict|eqcheck exit' $(LOG_DIR)/equiv_final.log
-
-test-equiv-final: $(BASE_SYNTH) $(FLOW_DIR)/synth/$(DESIGN_NAME).v
-	@mkdir -p $(LOG_DIR)
-	@if $(EQUIV_CHECK) $(BASE_SYNTH) $(FLOW_DIR)/synth/files.txt $(FLOW_DIR)/synth/stages $(FLOW_DIR)/equiv_final_test \
-	  > $(LOG_DIR)/equiv_final_test.log 2>&1; then echo "equivalence passed release 1.0's netlist"; exit 1; fi
-	@grep -q 'NOT-EQUIVALENT (exit 1)' $(LOG_DIR)/equiv_final_test.log \
-	  || { echo "equivalence failed on release 1.0's netlist, but not as non-equivalent"; tail -5 $(LOG_DIR)/equiv_final_test.log; exit 1; }
-	@echo "equivalence: fails on release 1.0's synthesized netlist as expected"
-
-# the functional ECO's changes against its base, from the final DEF
-.PHONY: eco-report
-eco-report: $(FINAL_DIR)/$(DESIGN_NAME).gds $(BASE_DEF)
-	@mkdir -p $(FLOW_DIR)/reports
-	@python3 scripts/eco_compare.py $(BASE_DEF) $(FINAL_DIR)/$(DESIGN_NAME).def > $(FLOW_DIR)/reports/eco_compare.txt \
-	  || { cat $(FLOW_DIR)/reports/eco_compare.txt; exit 1; }
-	@grep -E '^eco compare: (instances|nets|clock|same|added|changed)' $(FLOW_DIR)/reports/eco_compare.txt | grep -v ' fill,.* 0 removed' ; true
-	@grep -E '^eco compare: (instances|same)' $(FLOW_DIR)/reports/eco_compare.txt
 
 # CI: the flow through detailed placement, with its checks in both modes
 define check_stage

@@ -10,20 +10,6 @@ if {![info exists ::env(NUM_CORES)]} {
   set ::env(NUM_CORES) 8
 }
 
-# Release 1.0, whose routed layout release 1.1 takes as its base: the flow
-# builds it from this commit's own sources, and applies the functional ECO.
-set ::env(BASE_COMMIT) 4aa2fa5ec72d10b7ea1fd2a8643c4c9e8043c6b8
-# digest of that layout's DEF, routed and antenna-clean before fill (run r07)
-set ::env(BASE_DEF_SHA256) 810dc0e3d1287c4500657979c2230c817c3a5f33bfc49653ce2edeb2be35ed0e
-
-# The functional ECO's cells, and the base instances that it finds its nets
-# by (flow/eco_function.tcl).
-set ::env(ECO_FLOP_CELL) sky130_fd_sc_hd__sdfrtp_1
-set ::env(ECO_MUX_CELL) sky130_fd_sc_hd__mux2_1
-set ::env(ECO_GATE_CELL) sky130_fd_sc_hd__o21a_2
-set ::env(ECO_OPEN_Q) {u_rx\\/u_rx_port\\/open_q$*}
-set ::env(ECO_RX_MONITOR) {u_clkrst\\/u_monitor_rx\\/toggle_q$*}
-
 # kit
 set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/sky130hd
 set ::env(TECH_LEF) $::env(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef

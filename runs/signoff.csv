@@ -1,16 +1,31 @@
 name,figure,value
 eyrie_frm,bench_carrier_mbps,1200
-eyrie_frm,bench_stop_restart_cycles,43150
-eyrie_frm,cell_area_um2,317105
+eyrie_frm,bench_stop_restart_cycles,47744
+eyrie_frm,cell_area_um2,316966
 eyrie_frm,core_area_um2,5.78054e+06
 eyrie_frm,die_area_um2,5.88938e+06
-eyrie_frm,excepted_endpoints,13282
+eyrie_frm,excepted_endpoints,13278
 eyrie_frm,exceptions,25
-eyrie_frm,hold_slack_ns,0.045832
+eyrie_frm,hold_slack_ns,0.045863
 eyrie_frm,max_delays_ns,12
 eyrie_frm,period_ns,12
-eyrie_frm,power_mw,92.0878
+eyrie_frm,power_mw,92.0728
 eyrie_frm,setup_slack_ns,0.496586
-eyrie_frm,synth_cells,19069
-eyrie_frm,timed_endpoints,38097
-eyrie_frm,wire_length_um,1.92836e+06
+eyrie_frm,synth_cells,19066
+eyrie_frm,timed_endpoints,38092
+eyrie_frm,wire_length_um,1.92136e+06
+eyrie_frm_rx_start,bench_carrier_mbps,1200
+eyrie_frm_rx_start,bench_stop_restart_cycles,43150
+eyrie_frm_rx_start,cell_area_um2,317105
+eyrie_frm_rx_start,core_area_um2,5.78054e+06
+eyrie_frm_rx_start,die_area_um2,5.88938e+06
+eyrie_frm_rx_start,excepted_endpoints,13282
+eyrie_frm_rx_start,exceptions,25
+eyrie_frm_rx_start,hold_slack_ns,0.045832
+eyrie_frm_rx_start,max_delays_ns,12
+eyrie_frm_rx_start,period_ns,12
+eyrie_frm_rx_start,power_mw,92.0878
+eyrie_frm_rx_start,setup_slack_ns,0.496586
+eyrie_frm_rx_start,synth_cells,19069
+eyrie_frm_rx_start,timed_endpoints,38097
+eyrie_frm_rx_start,wire_length_um,1.92836e+06

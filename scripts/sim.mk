@@ -2,19 +2,20 @@
 # the stop-restart run
 
 SIM_DIR ?= build/sim
-GATE_NETLIST ?= build/flow/final/eyrie_frm.v
+GATE_NETLIST ?= $(FLOW_DIR)/final/eyrie_frm.v
+SRC_DIR ?= .
 SIM_TIME_LIMIT ?= 600
 
 KIT_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
-design_field = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))$(1)))')
+design_field = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))$(1)))')
 SIM_RTL_FILES := $(call design_field,["files"])
 BENCH_TOP := $(call design_field,["bench"]["top"].split())
 BENCH_FILES := $(call design_field,["bench"]["files"])
 BENCH_INCLUDE := $(call design_field,["bench"]["inc"])
 STOP_RESTART_ARGS := $(shell python3 -c 'import json; print(" ".join(a for a in \
-  json.load(open("design.json"))["bench"]["plusargs"] if "test=stop_restart" in a))')
+  json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"] if "test=stop_restart" in a))')
 
 # The SRAM model reports every access; these lines are kept in the log only.
 SRAM_CHATTER = ^ *[0-9]+ (Reading|Writing)
@@ -59,7 +60,7 @@ endef
   stop-restart stop-restart-gates rx-overflow-loss
 
 # the reference model against the specification's examples and rules
-MODEL_FILES = model/frm_model_pkg.sv model/frm_model_selftest.sv
+MODEL_FILES = $(SRC_DIR)/model/frm_model_pkg.sv $(SRC_DIR)/model/frm_model_selftest.sv
 model-selftest:
 	$(call sim_run,model/selftest,frm_model_selftest,$(MODEL_FILES))
 	$(call sim_verdict,model/selftest,MODEL PASS,^MODEL)
@@ -76,7 +77,7 @@ scan-chains:
 	@cat $(SIM_DIR)/scan/chains.log
 
 scan-shift: scan-chains
-	$(call sim_run,scan/shift,scan_shift_tb,$(GATE_NETLIST) tb/scan_shift_tb.sv,,$$(cat $(SIM_DIR)/scan/chains.args))
+	$(call sim_run,scan/shift,scan_shift_tb,$(GATE_NETLIST) $(SRC_DIR)/tb/scan_shift_tb.sv,,$$(cat $(SIM_DIR)/scan/chains.args))
 	$(call sim_verdict,scan/shift,SCAN PASS,^chain [0-9]+: .*(pass|FAIL)$$|^SCAN)
 
 # The chain walk must reject a cut link and a closed loop. A flop that never
@@ -96,7 +97,7 @@ test-scan-shift:
 	@python3 -B $(SCAN_DAMAGE) enable $(GATE_NETLIST) $(SIM_DIR)/scan_damage/enable.v
 	@python3 scripts/scan_chains.py $(SIM_DIR)/scan_damage/enable.v --plusargs $(SIM_DIR)/scan_damage/enable.args \
 	  > $(SIM_DIR)/scan_damage/enable.log 2>&1 || { cat $(SIM_DIR)/scan_damage/enable.log; exit 1; }
-	$(call sim_run,scan_damage/shift,scan_shift_tb,$(SIM_DIR)/scan_damage/enable.v tb/scan_shift_tb.sv,,$$(cat $(SIM_DIR)/scan_damage/enable.args))
+	$(call sim_run,scan_damage/shift,scan_shift_tb,$(SIM_DIR)/scan_damage/enable.v $(SRC_DIR)/tb/scan_shift_tb.sv,,$$(cat $(SIM_DIR)/scan_damage/enable.args))
 	$(call sim_must_fail,scan_damage/shift,SCAN PASS,$(shell sed -n 's/^# expect enable: //p' $(SCAN_DAMAGE)))
 	@test $$(grep -Ec '^chain [0-9]+: .*: pass$$' $(SIM_DIR)/scan_damage/shift.log) -eq 7 \
 	  || { echo "scan shift: the enable damage failed other chains too"; exit 1; }
@@ -105,11 +106,11 @@ test-scan-shift:
 # control outputs known from the end of reset, on the RTL and the netlist
 RESET_SHOWN = ^[a-z_]+: .*(pass|FAIL|judged)$$|^\[|^RESET
 reset-x:
-	$(call sim_run,reset/rtl,reset_x_tb,$(SIM_RTL_FILES) tb/reset_x_tb.sv)
+	$(call sim_run,reset/rtl,reset_x_tb,$(SIM_RTL_FILES) $(SRC_DIR)/tb/reset_x_tb.sv)
 	$(call sim_verdict,reset/rtl,RESET X PASS,$(RESET_SHOWN))
 
 reset-x-gates:
-	$(call sim_run,reset/gates,reset_x_tb,$(GATE_NETLIST) tb/reset_x_tb.sv)
+	$(call sim_run,reset/gates,reset_x_tb,$(GATE_NETLIST) $(SRC_DIR)/tb/reset_x_tb.sv)
 	$(call sim_verdict,reset/gates,RESET X PASS,$(RESET_SHOWN))
 
 RESET_DAMAGE = tests/cases/reset_damage.py
@@ -117,7 +118,7 @@ RESET_DAMAGED_FILE = rtl/frm_cfg_axil.sv
 test-reset-x:
 	@mkdir -p $(SIM_DIR)/reset_damage
 	@python3 $(RESET_DAMAGE) $(RESET_DAMAGED_FILE) $(SIM_DIR)/reset_damage/$(notdir $(RESET_DAMAGED_FILE))
-	$(call sim_run,reset_damage/rtl,reset_x_tb,$(patsubst $(RESET_DAMAGED_FILE),$(SIM_DIR)/reset_damage/$(notdir $(RESET_DAMAGED_FILE)),$(SIM_RTL_FILES)) tb/reset_x_tb.sv)
+	$(call sim_run,reset_damage/rtl,reset_x_tb,$(patsubst $(RESET_DAMAGED_FILE),$(SIM_DIR)/reset_damage/$(notdir $(RESET_DAMAGED_FILE)),$(SIM_RTL_FILES)) $(SRC_DIR)/tb/reset_x_tb.sv)
 	$(call sim_must_fail,reset_damage/rtl,RESET X PASS,$(shell sed -n 's/^# expect: //p' $(RESET_DAMAGE)))
 	@echo "reset check: fails on $(RESET_DAMAGE) as expected"
 
@@ -149,10 +150,15 @@ stop-restart-gates:
 
 # The full descriptor FIFO cases of rx_ready_mid_codeword, with the
 # interface's count of the codewords discarded whole and the bad mark on
-# the next one stored. The RTL loses both when a clk_rx loss or a receive
-# reset comes first, so this run fails and has its row in signoff/pending.
-# It stays out of the sign-off runs, where one failing run would stop the
-# coverage and mutant checks.
+# the next one stored, on the latest release's sources. Release 1.1 loses
+# both when a clk_rx loss or a receive reset comes first, so this run fails
+# and has its row in signoff/pending. It stays out of the sign-off runs,
+# where one failing run would stop the coverage and mutant checks.
+ifdef ECO_NAME
 rx-overflow-loss:
 	$(call sim_run,bench/rx_overflow_loss,$(BENCH_TOP),$(SIM_RTL_FILES) $(BENCH_FILES),$(BENCH_INCLUDE),+test=rx_ready_mid_codeword +seed=12 +overflow_exact)
 	$(call sim_verdict,bench/rx_overflow_loss,BENCH PASS,^\[[0-9.]+ ns\] ERROR|^BENCH)
+else
+rx-overflow-loss: eco-sources-$(ECO_LATEST)
+	$(MAKE) --no-print-directory $(call eco_level,$(ECO_LATEST)) $@
+endif

@@ -13,6 +13,7 @@
 # loads of the buffered mrx_valid, which move to its output. Nothing else is
 # placed again, and only the nets whose pins change are routed again.
 source flow/settings.tcl
+source eco/rx_start/settings.tcl
 read_db $::env(ECO_FUNCTION_IN)
 source flow/libraries.tcl
 set block [ord::get_db_block]

@@ -45,17 +45,21 @@ interface and the change alone worked nine cases through it
 fault `rx_tail_stored`, which the bench catches.
 
 How it reached the layout. Release 1.1 is release 1.0's routed layout with a
-scripted functional ECO, not a new layout: `make base` builds release 1.0 by
-its own flow from commit 4aa2fa5 (named once, in flow/settings.tcl) and
-checks that its routed DEF has release 1.0's digest; flow/eco_function.tcl
-adds the three cells of the change (a scan flop beside open_q on its clock
-leaf, its enable mux, and an o21a at the old load of mrx_valid), places them
-beside their fan-in with every other cell locked and routes again only the
-nine nets whose pins changed. The timing ECO, antenna, fill and GDS stages
-follow unchanged: the timing ECO buffered the new long nets (10 buffers) and
-resized the two input buffers, and left setup and hold where they were. The
-netlist that sign-off compares with is release 1.0's synthesized netlist with
-the same change (flow/eco_netlist.py). Against release 1.0: 13 cells added,
+scripted functional ECO, not a new layout. The repository keeps the frozen
+design (rtl/, tb/, model/, constraints/ and the flow's stages are release
+1.0's), and the ECO is a patch set in eco/rx_start/: an RTL patch, a test
+patch and its layout stage. `make base` builds release 1.0's routed layout
+from this checkout and checks that its DEF has release 1.0's digest;
+`make eco-flow-rx_start` applies the patches to a copy of the sources under
+build/eco/rx_start/src, and eco/rx_start/layout.tcl adds the three cells of
+the change (a scan flop beside open_q on its clock leaf, its enable mux, and
+an o21a at the old load of mrx_valid) to the base layout, places them beside
+their fan-in with every other cell locked and routes again only the nine nets
+whose pins changed. The timing ECO, antenna, fill and GDS stages follow
+unchanged: the timing ECO buffered the new long nets (10 buffers) and resized
+the two input buffers, and left setup and hold where they were. The netlist
+that sign-off compares with is release 1.0's synthesized netlist with the
+same change (eco/rx_start/netlist.py). Against release 1.0: 13 cells added,
 0 removed, 2 resized, 0 moved; 13 nets added, 6 reconnected, 10 of the base's
 routed again; one new clk_rx sink; die, rows and pins the same (`make
 eco-report`; sign-off's frozen check holds placement, pins, pin order,
@@ -63,11 +67,8 @@ outline, ports and clock tree). The equivalence tool proves the final netlist
 equal to the RTL of release 1.1 (`make equiv-final`, exit 0) and fails on
 release 1.0's netlist (exit 1). The abstract differs from release 1.0's only
 in the antenna gate area of mrx_valid and mrx_last, from the resized input
-buffers.
-
-Release 1.0 stays buildable: check out commit 4aa2fa5 and run `make signoff`
-there, or run `make base` here for its routed layout alone. Its record is
-runs/r07_release.rst.
+buffers. Rebuilt from this checkout, release 1.1's routed DEF before fill and
+its final DEF have run r09's digests, which make checks.
 
 ## Targets and results
 
@@ -171,45 +172,52 @@ weaknesses are known and listed:
 
 ## How to build and test
 
+The repository holds the frozen design, release 1.0, and each later release
+as a functional ECO in eco/ on the layout of the release before it. An ECO's
+folder has an RTL patch and a test patch, which make applies in order with
+those of the ECOs before it to a copy of rtl/, tb/, model/ and design.json
+under build/eco/NAME/src, and a level.mk that gives its layout stage. Each
+release has its own sign-off configuration: signoff/eyrie_frm.toml for
+release 1.0 and signoff/eyrie_frm_rx_start.toml for release 1.1. They share
+signoff/eyrie_frm.shared.toml and include the locked limits unchanged, and
+an ECO's configuration adds a [frozen] table on the layout it was applied to
+and goals of its own.
+
 The test command, which CI runs on a clean checkout:
 
     make ci
 
-It runs the model's self-test, `signoff run signoff/eyrie_frm.toml --only
-lock,design,bench,coverage,mutants`, the flow of the present RTL through
-detailed placement with its checks in both modes (no
-unconstrained endpoint, no constraint that matches nothing, legal macros,
-every supply connected), equivalence of the placed netlist with the RTL,
-`signoff run --early` on the placed DEF, and the floorplan, scan and
-supply-layer check together with its tests on damaged layouts. CI does not
-build the released layout, which needs the repository's history for release
-1.0's commit. On a clean clone of cc9594a with an empty HOME it passed in 28
-minutes, beside the sign-off run r09 on the same machine, over the 20 minutes
-that CI aims at: the bench, coverage and mutants build the testbench three
-times (about 11 minutes each on their own).
+It runs `signoff run --only lock,design,bench,coverage,mutants` on the
+latest release's configuration and its patched sources, that release's model
+self-test, the frozen design's flow through detailed placement with its
+checks in both modes (no unconstrained endpoint, no constraint that matches
+nothing, legal macros, every supply connected), equivalence of the placed
+netlist with the RTL, `signoff run --early` on the placed DEF, and the
+floorplan, scan and supply-layer check together with its tests on damaged
+layouts. CI does not build the released layout.
 
 The whole flow and sign-off run outside CI with `make signoff`. It builds
-release 1.0's routed layout from its commit (`make base`), applies the
-functional ECO and the stages after it to GDS in build/flow/final (`make
-final`), runs the
-sign-off extraction alone (`make extraction`), builds the hand-off views on
-it (`make handoff`), runs `signoff run signoff/eyrie_frm.toml` with the
-committed record compared, and then the project's own checks and their
-failure tests. It takes about an hour and a quarter on 8 cores, most of it
-in the sign-off command. `make signoff-record` renews runs/signoff.csv after a change that
-moves the main figures.
+release 1.0's routed layout (`make base`), then each ECO's level in turn
+through GDS (`make eco-flow-NAME`, in build/eco/NAME/flow), and on the latest
+level runs the sign-off extraction alone, builds the hand-off views on it,
+runs the sign-off command with the committed record compared, and then the
+project's own checks and their failure tests. `make signoff-record` renews
+runs/signoff.csv after a change that moves the main figures.
 
-Single stages: `make base`, `function` (the functional ECO), `eco`,
-`antenna`, `final`, and for the present RTL's own flow `make synth`,
-`floorplan`, `pdn`, `scan`, `place`, `stitch`, `dpl`, `cts`, `grt`, `drt`
-(`make final ECO_BASE=build/flow/11_drt.odb` routes the present RTL in full,
-for a trial, which is not the release); `make eco-report` counts the layout's
-changes against release 1.0, `make equiv-final` proves the final netlist equal
-to the RTL, `make report` gives
-placed timing and congestion, `make clock-stages` the stages of the latest
-clk_sys sinks, `make power-sources` the sign-off feed points, and
-`make picture-final` the picture above. A stage is rebuilt when the content of
-a script, setting or source that it reads changes.
+Release 1.0 alone: `make base` gives its routed layout, `make final` its GDS
+in build/flow/final, and `make signoff-level` signs it off with
+signoff/eyrie_frm.toml. Release 1.1 alone: `make eco-flow-rx_start`, which
+also checks that its routed and final DEFs have run r09's digests.
+
+Single stages of the frozen design: `make synth`, `floorplan`, `pdn`, `scan`,
+`place`, `stitch`, `dpl`, `cts`, `grt`, `drt`, `eco`, `antenna`, `final`.
+On a level, `make FLOW_DIR=build/eco/NAME/flow ...` with the variables that
+eco/eco.mk's eco_level gives, or `make eco-sources-NAME` for the patched
+sources alone. `make report` gives placed timing and congestion,
+`make clock-stages` the stages of the latest clk_sys sinks, `make
+power-sources` the sign-off feed points, and `make picture-final` the picture
+above. A stage is rebuilt when the content of a script, setting or source
+that it reads changes.
 
 ## Tools
 
@@ -224,11 +232,12 @@ Verilator runs the testbench as sign-off does.
 
 | folder | contents |
 |---|---|
-| rtl/ | the RTL, one module per file |
+| rtl/ | the RTL of the frozen design, release 1.0, one module per file |
 | model/ | the reference model used by the testbench's scoreboard |
 | tb/ | the top-level testbench and its run table, and the scan shift and reset benches |
 | constraints/ | SDC for modes func and shift, and the hand-off constraints |
-| flow/ | one script per stage, settings and make rules |
+| flow/ | one script per stage, settings and make rules of the frozen design |
+| eco/ | one folder per functional ECO: RTL and test patches, layout stage, planted faults |
 | scripts/ | the project's own checks: floorplan and scan, clocks, slew, utilization, hand-off views, simulations |
 | tools/ | tool commands, router options, synthesis script and versions |
 | signoff/ | sign-off configuration, locked limits and open items |
