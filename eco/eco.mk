@@ -7,7 +7,7 @@
 # applied. The timing ECO, antenna, fill and GDS stages of the flow then run
 # in the ECO's own folder, in a second make with that level's variables.
 
-ECOS = rx_start
+ECOS = rx_start rx_overflow
 ECO_LATEST = $(lastword $(ECOS))
 ECO_STAMP_DIR = build/eco/stamps
 eco_content = $(addprefix $(ECO_STAMP_DIR)/,$(addsuffix .sha,$(1)))
@@ -20,7 +20,7 @@ FROZEN_SOURCES := design.json $(sort $(wildcard rtl/* tb/* model/*))
 ECO_SOURCE_TOOLS = scripts/eco_sources.sh scripts/eco_design.py
 eco_upto = $(firstword $(2))$(if $(filter-out $(1),$(firstword $(2))), $(call eco_upto,$(1),$(wordlist 2,$(words $(2)),$(2))))
 eco_chain = $(call eco_upto,$(1),$(ECOS))
-eco_patches = $(foreach eco,$(call eco_chain,$(1)),eco/$(eco)/rtl.patch eco/$(eco)/test.patch)
+eco_patches = $(wildcard $(foreach eco,$(call eco_chain,$(1)),eco/$(eco)/rtl.patch eco/$(eco)/test.patch))
 eco_level = FLOW_DIR=build/eco/$(1)/flow DESIGN_JSON=build/eco/$(1)/design.json SRC_DIR=build/eco/$(1)/src \
   ECO_NAME=$(1) ECO_BASE=build/eco/$(1)/flow/11_function.odb SIGNOFF_CONFIG=signoff/$(DESIGN_NAME)_$(1).toml \
   SIGNOFF_RUN=build/eco/$(1)/signoff/parasitics SIM_DIR=build/eco/$(1)/sim
@@ -36,6 +36,7 @@ $(addprefix eco-sources-,$(ECOS)): eco-sources-%: build/eco/%/design.json
 
 # each level through GDS, after the level before it
 eco-flow-rx_start: base
+eco-flow-rx_overflow: eco-flow-rx_start
 $(addprefix eco-flow-,$(ECOS)): eco-flow-%: build/eco/%/design.json
 	$(MAKE) --no-print-directory $(call eco_level,$*) eco-level
 

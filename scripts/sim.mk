@@ -14,6 +14,9 @@ SIM_RTL_FILES := $(call design_field,["files"])
 BENCH_TOP := $(call design_field,["bench"]["top"].split())
 BENCH_FILES := $(call design_field,["bench"]["files"])
 BENCH_INCLUDE := $(call design_field,["bench"]["inc"])
+# $(call bench_plusargs,RUN) gives the plusargs of a bench run in design.json
+bench_plusargs = $(shell python3 -c 'import json; print(" ".join(a for a in \
+  json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"] if "+test=$(1)" in a.split()))')
 STOP_RESTART_ARGS := $(shell python3 -c 'import json; print(" ".join(a for a in \
   json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"] if "test=stop_restart" in a))')
 
@@ -148,17 +151,24 @@ stop-restart-gates:
 	$(call sim_run,bench/stop_restart_gates,$(BENCH_TOP),$(GATE_NETLIST) $(BENCH_FILES),$(BENCH_INCLUDE),$(STOP_RESTART_ARGS))
 	$(call sim_verdict,bench/stop_restart_gates,BENCH PASS,$(BENCH_SHOWN))
 
-# The full descriptor FIFO cases of rx_ready_mid_codeword, with the
-# interface's count of the codewords discarded whole and the bad mark on
-# the next one stored, on the latest release's sources. Release 1.1 loses
-# both when a clk_rx loss or a receive reset comes first, so this run fails
-# and has its row in signoff/pending. It stays out of the sign-off runs,
-# where one failing run would stop the coverage and mutant checks.
+# The run rx_overflow_loss of release 1.2's tests, with a full descriptor
+# FIFO or receive buffer and then a clk_rx loss, rst_rx_n or SOFT_RESET_RX:
+# the interface counts each overflow within 8 clk_sys cycles of its first
+# lost word, whatever follows. It stays out of design.json, whose bench takes
+# twelve runs at most, and runs on the latest release's sources.
+RX_OVERFLOW_LOSS_ARGS = +test=rx_overflow_loss +seed=13
 ifdef ECO_NAME
 rx-overflow-loss:
-	$(call sim_run,bench/rx_overflow_loss,$(BENCH_TOP),$(SIM_RTL_FILES) $(BENCH_FILES),$(BENCH_INCLUDE),+test=rx_ready_mid_codeword +seed=12 +overflow_exact)
+	$(call sim_run,bench/rx_overflow_loss,$(BENCH_TOP),$(SIM_RTL_FILES) $(BENCH_FILES),$(BENCH_INCLUDE),$(RX_OVERFLOW_LOSS_ARGS))
 	$(call sim_verdict,bench/rx_overflow_loss,BENCH PASS,^\[[0-9.]+ ns\] ERROR|^BENCH)
 else
 rx-overflow-loss: eco-sources-$(ECO_LATEST)
 	$(MAKE) --no-print-directory $(call eco_level,$(ECO_LATEST)) $@
 endif
+
+# one bench run on the RTL with its plusargs from design.json, for example
+# make bench-run-stalls
+bench-run-%:
+	@test -n "$(call bench_plusargs,$*)" || { echo "bench-run-$*: $(DESIGN_JSON) has no run $*"; exit 1; }
+	$(call sim_run,bench/$*,$(BENCH_TOP),$(SIM_RTL_FILES) $(BENCH_FILES),$(BENCH_INCLUDE),$(call bench_plusargs,$*))
+	$(call sim_verdict,bench/$*,BENCH PASS,^\[[0-9.]+ ns\] ERROR|^BENCH)
