@@ -431,10 +431,14 @@ rst_rx_n      The receive port and the receive buffer are reset. The frame
 The receive port takes the first codeword that starts once its side of the
 buffer is ready again, at most 8 clk_rx cycles after rst_rx_n or the internal
 receive reset ends. After a clk_sys reset (rst_sys_n or SOFT_RESET_SYS) it is
-ready again at most 8 clk_sys cycles and then 4 clk_rx cycles after the reset
+ready again at most 8 clk_sys cycles plus 8 clk_rx cycles after the reset
 ends: after rst_sys_n rises, or after the clk_cfg edge that ends the
 SOFT_RESET_SYS pulse, from which its bit reads 0. A codeword whose first word
-comes later is taken. Words that arrive before then are discarded, and so is the
+comes later is taken. This holds when clk_rx is stopped during the reset as
+well: a clk_sys reset clears the clk_rx side of the receive buffer at once,
+with or without clk_rx edges, so no codeword stored before the reset is read
+or counted after it, and the port takes nothing until that side is released
+on the returning clk_rx. Words that arrive before then are discarded, and so is the
 rest of a codeword that began before then: a codeword that the port joins in
 its middle is not stored, counted or delineated, however many words are left
 of it. The port knows where a codeword starts from the ``mrx_last`` before it,
@@ -478,7 +482,10 @@ as a unit. A declared loss always ends in this reset, or in a clk_sys reset
 (rst_sys_n or SOFT_RESET_SYS) that comes first and resets the buffer as a unit
 too, even when clk_rx returns
 before the drain has finished, and the reset then lasts at least 32 clk_sys
-cycles. Words that arrive before it ends are discarded. When clk_rx is running
+cycles. Words that arrive before it ends are discarded. A codeword among them
+that finds the descriptor FIFO or the buffer still full, because clk_rx
+returned before the drain finished, counts in RX_OVERFLOW as any other
+overflow. When clk_rx is running
 again, the clk_rx side is released in step with it and delineation starts in
 HUNT. The port goes by the last word that it read before the clock stopped:
 unless that word carried ``mrx_last``, the words after the return up to the

@@ -27,8 +27,14 @@ eco_level = FLOW_DIR=build/eco/$(1)/flow DESIGN_JSON=build/eco/$(1)/design.json 
 
 .SECONDEXPANSION:
 
-# the patched sources of each ECO
-build/eco/%/design.json: $$(call eco_content,$(FROZEN_SOURCES) $(ECO_SOURCE_TOOLS) $$(call eco_patches,$$*))
+# the patched sources of each ECO, made again when a patch or the list of
+# patches changes
+build/eco/%/patches.txt: FORCE
+	@mkdir -p $(dir $@)
+	@printf '%s\n' $(call eco_patches,$*) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+build/eco/%/design.json: build/eco/%/patches.txt $$(call eco_content,$(FROZEN_SOURCES) $(ECO_SOURCE_TOOLS) $$(call eco_patches,$$*))
 	@scripts/eco_sources.sh build/eco/$* $(call eco_patches,$*)
 
 .PHONY: $(addprefix eco-sources-,$(ECOS)) $(addprefix eco-flow-,$(ECOS))

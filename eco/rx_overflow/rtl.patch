@@ -58,7 +58,7 @@ index 39a73a1..212db88 100644
 +
  endmodule
 diff --git a/rtl/frm_rx_buffer.sv b/rtl/frm_rx_buffer.sv
-index a3806a1..f545a3e 100644
+index a3806a1..087b4eb 100644
 --- a/rtl/frm_rx_buffer.sv
 +++ b/rtl/frm_rx_buffer.sv
 @@ -18,7 +18,7 @@ module frm_rx_buffer (
@@ -161,7 +161,7 @@ index a3806a1..f545a3e 100644
  
 +  // the synchronized overflow count is never two steps ahead of its copy
 +  assert property (@(posedge clk_sys) disable iff (!sys_rst_n || !rst_n)
-+                   overflow_gray_sys inside {overflow_seen_q, {overflow_seen_q[0], !overflow_seen_q[1]}});
++                   overflow_gray_sys == overflow_seen_q || overflow_gray_sys == {overflow_seen_q[0], !overflow_seen_q[1]});
 +
  endmodule
 diff --git a/rtl/frm_rx_path.sv b/rtl/frm_rx_path.sv
