@@ -29,6 +29,7 @@ eco_level = FLOW_DIR=build/eco/$(1)/flow DESIGN_JSON=build/eco/$(1)/design.json 
 
 # the patched sources of each ECO, made again when a patch or the list of
 # patches changes
+.PRECIOUS: build/eco/%/patches.txt
 build/eco/%/patches.txt: FORCE
 	@mkdir -p $(dir $@)
 	@printf '%s\n' $(call eco_patches,$*) > $@.new

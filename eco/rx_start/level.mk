@@ -32,3 +32,15 @@ $(FINAL_DIR)/released.txt: $(FINAL_DIR)/$(DESIGN_NAME).gds
 	  if [ "$$digest" != "$(RX_START_FINAL_SHA256)" ]; then \
 	    echo "release 1.1 final: DEF $$digest differs from the released $(RX_START_FINAL_SHA256)"; exit 1; fi; \
 	  echo "release 1.1 final: DEF $$digest, as released" | tee $@
+
+# The derived method of flow/eco_derive.mk on the same change, as a trial
+# beside the drawn stage: make eco-derive-trial compares the two layouts.
+DERIVE_BASE_ODB = $(BASE_ODB)
+DERIVE_BASE_SYNTH = $(BASE_SYNTH)
+DERIVE_NEW_SYNTH = $(FLOW_DIR)/synth/$(DESIGN_NAME).v
+DERIVE_OUT_ODB = $(FLOW_DIR)/derive_trial/11_derive.odb
+include flow/eco_derive.mk
+
+.PHONY: eco-derive-trial
+eco-derive-trial: REFERENCE_ODB = $(FLOW_DIR)/11_function.odb
+eco-derive-trial: $(FLOW_DIR)/11_function.odb eco-derive-compare
