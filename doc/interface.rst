@@ -434,11 +434,14 @@ receive reset ends. After a clk_sys reset (rst_sys_n or SOFT_RESET_SYS) it is
 ready again at most 8 clk_sys cycles plus 8 clk_rx cycles after the reset
 ends: after rst_sys_n rises, or after the clk_cfg edge that ends the
 SOFT_RESET_SYS pulse, from which its bit reads 0. A codeword whose first word
-comes later is taken. This holds when clk_rx is stopped during the reset as
-well: a clk_sys reset clears the clk_rx side of the receive buffer at once,
-with or without clk_rx edges, so no codeword stored before the reset is read
-or counted after it, and the port takes nothing until that side is released
-on the returning clk_rx. Words that arrive before then are discarded, and so is the
+comes later is taken. A clk_sys reset clears the clk_rx side of the receive
+buffer at once, with or without clk_rx edges, so no codeword stored before
+the reset is read or counted after it. When clk_rx is stopped during the
+reset, the clk_rx cycles of the bound count from its return, unless the
+clock monitor declares the stop a loss. The monitor keeps running through
+SOFT_RESET_SYS, so a stop across it is a loss, and the port is then ready as
+after a loss (see Clock stop and loss). rst_sys_n restarts the monitor, which
+finds a clock still stopped 16 clk_sys cycles after the reset ends. Words that arrive before then are discarded, and so is the
 rest of a codeword that began before then: a codeword that the port joins in
 its middle is not stored, counted or delineated, however many words are left
 of it. The port knows where a codeword starts from the ``mrx_last`` before it,
