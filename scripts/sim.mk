@@ -117,7 +117,7 @@ reset-x-gates:
 	$(call sim_verdict,reset/gates,RESET X PASS,$(RESET_SHOWN))
 
 RESET_DAMAGE = tests/cases/reset_damage.py
-RESET_DAMAGED_FILE = rtl/frm_cfg_axil.sv
+RESET_DAMAGED_FILE = $(filter %rtl/frm_cfg_axil.sv,$(SIM_RTL_FILES))
 test-reset-x:
 	@mkdir -p $(SIM_DIR)/reset_damage
 	@python3 $(RESET_DAMAGE) $(RESET_DAMAGED_FILE) $(SIM_DIR)/reset_damage/$(notdir $(RESET_DAMAGED_FILE))

@@ -58,10 +58,18 @@ index 39a73a1..212db88 100644
 +
  endmodule
 diff --git a/rtl/frm_rx_buffer.sv b/rtl/frm_rx_buffer.sv
-index a3806a1..087b4eb 100644
+index a3806a1..1cecf8d 100644
 --- a/rtl/frm_rx_buffer.sv
 +++ b/rtl/frm_rx_buffer.sv
-@@ -18,7 +18,7 @@ module frm_rx_buffer (
+@@ -7,6 +7,7 @@
+ module frm_rx_buffer (
+   input  logic        clk_rx,
+   input  logic        rx_rst_n,
++  input  logic        sys_rx_rst_n,
+   input  logic        clk_sys,
+   input  logic        sys_rst_n,
+   input  logic        test_mode,
+@@ -18,7 +19,7 @@ module frm_rx_buffer (
    input  logic        desc_valid,
    input  logic [7:0]  desc_length,
    input  logic        desc_bad,
@@ -70,7 +78,57 @@ index a3806a1..087b4eb 100644
    output logic        buffer_full,
    output logic        descriptor_full,
  
-@@ -134,13 +134,11 @@ module frm_rx_buffer (
+@@ -64,6 +65,13 @@ module frm_rx_buffer (
+ 
+   // ---------------------------------------------------------------- clk_rx
+ 
++  // A clk_sys reset clears this side too, at once and through its own
++  // synchronizer, because with clk_rx stopped the ready flag cannot fall and
++  // the old write pointers would be read again after the reset.
++  logic       rx_side_rst_n;
++
++  assign rx_side_rst_n = rx_rst_n & sys_rx_rst_n;
++
+   logic       sys_ready_q;
+   logic [9:0] read_gray_q;
+   logic [4:0] desc_read_gray_q;
+@@ -72,21 +80,21 @@ module frm_rx_buffer (
+ 
+   frm_sync #(.WIDTH(1)) u_ready_sync (
+     .clk      (clk_rx),
+-    .rst_n    (rx_rst_n),
++    .rst_n    (rx_side_rst_n),
+     .async_in (sys_ready_q),
+     .sync_out (rx_active)
+   );
+ 
+   frm_sync #(.WIDTH(10)) u_read_sync (
+     .clk      (clk_rx),
+-    .rst_n    (rx_rst_n),
++    .rst_n    (rx_side_rst_n),
+     .async_in (read_gray_q),
+     .sync_out (read_gray_rx)
+   );
+ 
+   frm_sync #(.WIDTH(5)) u_desc_read_sync (
+     .clk      (clk_rx),
+-    .rst_n    (rx_rst_n),
++    .rst_n    (rx_side_rst_n),
+     .async_in (desc_read_gray_q),
+     .sync_out (desc_read_gray_rx)
+   );
+@@ -98,8 +106,8 @@ module frm_rx_buffer (
+   logic [4:0] desc_write_pointer_q;
+   logic [4:0] desc_write_gray_q;
+ 
+-  always_ff @(posedge clk_rx or negedge rx_rst_n) begin
+-    if (!rx_rst_n) begin
++  always_ff @(posedge clk_rx or negedge rx_side_rst_n) begin
++    if (!rx_side_rst_n) begin
+       write_pointer_q <= '0;
+       write_gray_q <= '0;
+       desc_write_pointer_q <= '0;
+@@ -134,13 +142,11 @@ module frm_rx_buffer (
    // descriptor FIFO, read across on clk_sys once its pointer has crossed
    logic [7:0] desc_length_mem [16];
    logic       desc_bad_mem [16];
@@ -84,7 +142,7 @@ index a3806a1..087b4eb 100644
      end
    end
  
-@@ -238,11 +236,9 @@ module frm_rx_buffer (
+@@ -238,11 +244,9 @@ module frm_rx_buffer (
    logic       finish;
    logic [7:0] head_length;
    logic       head_bad;
@@ -96,7 +154,7 @@ index a3806a1..087b4eb 100644
  
    assign desc_ready = desc_write_seen_q != desc_read_pointer_q;
    assign start_released = !reading_q & desc_ready;
-@@ -344,31 +340,48 @@ module frm_rx_buffer (
+@@ -344,31 +348,48 @@ module frm_rx_buffer (
    assign read_valid = requested_q[1];
    assign read_bad = requested_bad_q[1];
  
@@ -155,17 +213,29 @@ index a3806a1..087b4eb 100644
      end
    end
  
-@@ -403,4 +416,8 @@ module frm_rx_buffer (
+@@ -394,13 +415,18 @@ module frm_rx_buffer (
+ 
+   // every published Gray pointer steps by at most one bit per cycle of its
+   // own clock; a slower receiving clock may still see two steps at once
+-  assert property (@(posedge clk_rx) disable iff (!rx_rst_n || !rx_active)
++  assert property (@(posedge clk_rx) disable iff (!rx_side_rst_n || !rx_active)
+                    $countones(write_gray_q ^ $past(write_gray_q)) <= 1);
+-  assert property (@(posedge clk_rx) disable iff (!rx_rst_n || !rx_active)
++  assert property (@(posedge clk_rx) disable iff (!rx_side_rst_n || !rx_active)
+                    $countones(desc_write_gray_q ^ $past(desc_write_gray_q)) <= 1);
+   assert property (@(posedge clk_sys) disable iff (!sys_rst_n || !rst_n || clear)
+                    $countones(read_gray_q ^ $past(read_gray_q)) <= 1);
    assert property (@(posedge clk_sys) disable iff (!sys_rst_n || !rst_n || clear)
                     $countones(desc_read_gray_q ^ $past(desc_read_gray_q)) <= 1);
  
-+  // the synchronized overflow count is never two steps ahead of its copy
-+  assert property (@(posedge clk_sys) disable iff (!sys_rst_n || !rst_n)
++  // The synchronized overflow count is never two steps ahead of its copy.
++  // Both are unknown until the first clk_sys reset, which clears them.
++  assert property (@(posedge clk_sys) disable iff (!sys_rst_n || !rst_n || $isunknown({overflow_gray_sys, overflow_seen_q}))
 +                   overflow_gray_sys == overflow_seen_q || overflow_gray_sys == {overflow_seen_q[0], !overflow_seen_q[1]});
 +
  endmodule
 diff --git a/rtl/frm_rx_path.sv b/rtl/frm_rx_path.sv
-index 6878411..4455d25 100644
+index 6878411..834246a 100644
 --- a/rtl/frm_rx_path.sv
 +++ b/rtl/frm_rx_path.sv
 @@ -8,6 +8,7 @@ module frm_rx_path #(
@@ -193,7 +263,7 @@ index 6878411..4455d25 100644
      .active          (rx_active),
      .mrx_data        (mrx_data),
      .mrx_valid       (mrx_valid),
-@@ -123,7 +125,7 @@ module frm_rx_path #(
+@@ -123,12 +125,13 @@ module frm_rx_path #(
      .desc_valid      (desc_valid),
      .desc_length     (desc_length),
      .desc_bad        (desc_bad),
@@ -202,7 +272,13 @@ index 6878411..4455d25 100644
    );
  
    frm_rx_buffer u_rx_buffer (
-@@ -138,7 +140,7 @@ module frm_rx_path #(
+     .clk_rx            (clk_rx),
+     .rx_rst_n          (rx_rst_n),
++    .sys_rx_rst_n      (sys_rx_rst_n),
+     .clk_sys           (clk_sys),
+     .sys_rst_n         (sys_rst_n),
+     .test_mode         (test_mode),
+@@ -138,7 +141,7 @@ module frm_rx_path #(
      .desc_valid        (desc_valid),
      .desc_length       (desc_length),
      .desc_bad          (desc_bad),
@@ -211,7 +287,7 @@ index 6878411..4455d25 100644
      .buffer_full       (buffer_full),
      .descriptor_full   (descriptor_full),
      .rx_clock_lost     (rx_clock_lost),
-@@ -277,4 +279,8 @@ module frm_rx_path #(
+@@ -277,4 +280,8 @@ module frm_rx_path #(
      .cnt_frames       (cnt_frames)
    );
  

@@ -6,7 +6,7 @@ made again.
 
 --- a/eco/rx_overflow/rtl.patch
 +++ b/eco/rx_overflow/rtl.patch
-@@ -189,7 +189,7 @@
+@@ -259,7 +259,7 @@
       .clk_rx          (clk_rx),
       .rx_rst_n        (rx_rst_n),
       .start_rst_n     (rx_port_rst_n),
