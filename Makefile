@@ -27,10 +27,12 @@ bench: eco-sources-$(ECO_LATEST)
 # the sign-off command with the committed record compared, and the
 # project's own checks with their failure tests.
 SIGNOFF_OWN_CHECKS = model-selftest layout-checks sim-checks check-handoff test-layout-checks test-scan-shift \
-  test-reset-x test-check-handoff test-antenna-check test-clock-stages equiv-final test-equiv-final eco-report
+  test-reset-x test-check-handoff test-antenna-check test-clock-stages equiv-final test-equiv-final eco-report \
+  $(ECO_OWN_CHECKS)
 .PHONY: signoff signoff-record signoff-level signoff-level-record extraction
 signoff: eco-flow-$(ECO_LATEST)
 	$(MAKE) --no-print-directory $(LATEST) signoff-level
+	$(MAKE) --no-print-directory $(call eco_level,rx_start) eco-derive-trial
 
 signoff-record: eco-flow-$(ECO_LATEST)
 	$(MAKE) --no-print-directory $(LATEST) signoff-level-record

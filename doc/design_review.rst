@@ -140,12 +140,14 @@ RC-1   clk_rx stops just before, on or just after   high      agrees: a codeword
 RC-2   ``mrx_last`` on the first word after the     medium    agrees: it closes a codeword that began     bench ``rx_ready_mid_codeword``
        port is ready.                                         before, which is discarded, unless the      case R2 (a tail of one word) for
                                                               word before it was also a last word.        each of the six entries
-RC-3   A reset or clk_rx return while the           medium    agrees at the return. Open, older than the  bench ``rx_ready_mid_codeword``
-       descriptor FIFO holds 16 codewords and one             change: a codeword discarded whole reaches  case R3; ``make rx-overflow-loss``
-       is discarded whole.                                    RX_OVERFLOW and the next codeword's bad     fails and stands in signoff/pending
-                                                              mark only through that codeword's
-                                                              descriptor, so a loss or a receive reset
-                                                              before it loses both.
+RC-3   A reset or clk_rx return while the           medium    agrees at the return. Older than the        bench ``rx_ready_mid_codeword``
+       descriptor FIFO holds 16 codewords and one             change: a codeword discarded whole reached  case R3; ``make rx-overflow-loss``
+       is discarded whole.                                    RX_OVERFLOW and the next codeword's bad     (run ``rx_overflow_loss``), which
+                                                              mark only through that codeword's           fails on release 1.1 and passes on
+                                                              descriptor, so a loss or a receive reset    1.2
+                                                              before it lost both. Fixed in release 1.2:
+                                                              the count has its own crossing, and a
+                                                              reset drops the bad mark by design.
 RC-4   1- and 2-word codewords back to back around  medium    agrees: no codeword is joined in its        bench ``rx_ready_mid_codeword``
        the moment the port is ready.                          middle, over 21 release phases at two       case R4, for four entries
                                                               clk_rx rates.
@@ -161,11 +163,69 @@ RC-7   The interface gave the receive release       low       the interface's re
        as stored, left out the clk_sys reset in               clk_rx cycles after its ``mrx_last``, a
        place of the loss reset, and did not say               clk_sys reset in place of the loss reset,
        which word the port goes by after a return.            the last word read before a stop.
-RC-8   The interface gives no bound for when the    low       open: no bound is stated; the bench waits   bench ``rx_ready_mid_codeword``,
-       receive port takes codewords after a                   a margin of its own after each clk_sys      entries rst_sys_n and
-       clk_sys reset ends.                                    reset.                                      SOFT_RESET_SYS
+RC-8   The interface gives no bound for when the    low       fixed in release 1.2's interface: 8         bench ``rx_ready_mid_codeword``
+       receive port takes codewords after a                   clk_sys plus 8 clk_rx cycles after the      case R6, rst_sys_n and
+       clk_sys reset ends.                                    reset ends, counted on the clock edges.     SOFT_RESET_SYS
 RC-9   Release 1.0's port, which stores the rest    high      fixed in release 1.1.                       planted fault ``rx_tail_stored``,
        of a codeword joined in its middle.                                                                caught by the bench; bench runs
                                                                                                           ``rx_ready_mid_codeword`` and
                                                                                                           ``stop_restart`` fail on it
+=====  ===========================================  ========  ==========================================  ===================================
+
+Review of the release 1.2 overflow change
+-----------------------------------------
+
+The change of release 1.2 (a two-bit Gray count of overflowed codewords on
+clk_rx, cleared by the clk_sys reset alone through its own synchronizer, and
+synchronized to clk_sys into RX_OVERFLOW, in place of the count in the
+descriptors) was reviewed from the requirements, the interface and the change
+alone. Cases were worked cycle by cycle, and the port, the receive buffer and
+the reset logic were run in a scratch simulation with one-word codewords on
+every clk_rx edge. The change agreed with the interface in every case but
+one, which also showed an older fault; one outcome was left open by the
+interface and one check was at fault.
+
+=====  ===========================================  ========  ==========================================  ===================================
+id     case                                         severity  outcome                                     covered by
+=====  ===========================================  ========  ==========================================  ===================================
+RC-10  clk_rx stops just after, or just before,     high      agrees: after the edge the count has        ``make rx-overflow-loss``: clk_rx
+       the edge that takes a codeword's first                 stepped and reaches RX_OVERFLOW within 60   loss at the first lost word and one
+       lost word.                                             ns; before it nothing is taken or counted.  edge after, one and two discards
+RC-11  rst_rx_n, SOFT_RESET_RX or the loss reset    high      agrees: the count is not on rx_rst_n; at    ``make rx-overflow-loss``: each
+       at or just after that edge; a clk_sys reset            the edge only the stepping bit can be       event at the first lost word, one
+       there.                                                 metastable. A clk_sys reset clears the      edge after, during the next codeword
+                                                              count with every counter.                   and at its ``mrx_last``; planted
+                                                                                                          fault ``count_reset_with_port``
+RC-12  Two codewords discarded on consecutive       medium    agrees: one step a clk_rx edge, and         ``make rx-overflow-loss``: two
+       edges at 50 MHz and at 20 MHz.                         clk_sys sees each (943 of 943 counted in    discards before each event (the
+                                                              the scratch run at 50 MHz).                 20 MHz case worked by hand only)
+RC-13  RX_OVERFLOW's 32-bit wrap and the two-bit    low       agrees: the count and its copy wrap         the two-bit wrap in every run with
+       count's wrap.                                          together; RX_OVERFLOW wraps as every        more than three overflows; the
+                                                              counter does.                               32-bit wrap is not reached
+RC-14  SOFT_RESET_SYS asserted or released at a     medium    agrees: the loss reset holds the port       bench ``rx_ready_mid_codeword``
+       clk_rx return.                                         until after the count is released.          case R5, SOFT_RESET_SYS entries
+RC-15  rst_sys_n or SOFT_RESET_SYS while clk_rx is  high      fault, older than the change: the           bench ``rx_ready_mid_codeword``
+       stopped, with clk_rx back before a loss is             buffer's clk_rx side kept its ready flag    case R7, which failed on the change
+       declared.                                              and write pointers, since it was cleared    as first written (frames left
+                                                              only on clk_rx edges, so old codewords      ``m_axis`` twice) and passes on the
+                                                              were read again and the port took words     fix
+                                                              before the count's reset released. Fixed:
+                                                              the clk_sys reset clears that side at
+                                                              once through the count's synchronizer.
+                                                              The interface now says so, and that a stop
+                                                              across SOFT_RESET_SYS is a loss.
+RC-16  clk_rx stops while a step is in the          medium    agrees: the step is a steady level at the   ``make rx-overflow-loss``: a 120 ns
+       synchronizer, or returns at another rate.              source, and the loss reset does not clear   stop at the first lost word
+                                                              it.
+RC-17  clk_rx returns during the loss drain, and a  low       the interface did not say; it now says      not covered: no case sends such a
+       codeword meets the still full FIFO before              that such a codeword counts in              codeword, and the model does not
+       the loss reset.                                        RX_OVERFLOW.                                count it
+RC-18  A random start with rst_rx_n alone, before   low       the count's assertion fired on unknown      ``make reset-x`` on the RTL, which
+       any clk_sys reset.                                     values; it now waits for the first clk_sys  failed on the assertion before
+                                                              reset. The counters are undefined until     the fix
+                                                              then anyway.
+RC-19  rx_rst_n asserting exactly at the edge of a  low       not shown: a netlist that builds the        not covered; RTL simulation cannot
+       step, with a static hazard in the                      unchanged bit's enable with a hazard        show it
+       synthesized enable of the count.                       could step the count back. Left as it is
+                                                              and listed.
 =====  ===========================================  ========  ==========================================  ===================================

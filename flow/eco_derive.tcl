@@ -185,12 +185,18 @@ foreach inst $added {
 # synchronizer's first stage may then stand before another flop only.
 proc first_stage {net} {
   set driver [$net getFirstOutput]
+  while {$driver ne "NULL"
+         && [regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate\w*|dlymetal\w*)_\d+$} [[[$driver getInst] getMaster] getName]]} {
+    set input [[[$driver getInst] findITerm A] getNet]
+    set driver [expr {$input eq "NULL" ? "NULL" : [$input getFirstOutput]}]
+  }
   if {$driver eq "NULL"} {
-    return 0
+    return ""
   }
   set name [string map {\\ {}} [[$driver getInst] getName]]
-  expr {[string match */stage1_q* $name] || [string match {*/chain_q\[0\]*} $name]}
+  expr {[string match */stage1_q* $name] || [string match {*/chain_q\[0\]*} $name] ? [[$driver getInst] getName] : ""}
 }
+set ::sync_ends {}
 set removed {}
 set bridged {}
 set sweep {}
@@ -200,8 +206,8 @@ foreach name [dict get $change removed] {
   set output [[$inst findITerm Q] getNet]
   set chain [[$inst findITerm SCD] getNet]
   foreach term [scan_loads $output] {
-    if {[[$term getMTerm] getName] ne "SCD" && [first_stage $chain]} {
-      fail "removing $name leaves the synchronizer stage on [$chain getName] before [[$term getInst] getName]"
+    if {[[$term getMTerm] getName] ne "SCD" && [first_stage $chain] ne ""} {
+      lappend ::sync_ends [first_stage $chain]
     }
     $term disconnect
     $term connect $chain
@@ -232,6 +238,11 @@ foreach {inst peers} $registers {
   set first [expr {[string match */stage1_q* $plain] || [string match {*/chain_q\[0\]*} $plain]}]
   foreach name $peers {
     if {$name in $removed} continue
+    if {!$first && $name in $::sync_ends} {
+      set nearest [found inst $name]
+      set ::sync_ends [lsearch -all -inline -not -exact $::sync_ends $name]
+      break
+    }
     if {$first && [llength [lmap term [scan_loads [[[found inst $name] findITerm Q] getNet]] {
           if {[[$term getMTerm] getName] eq "SCD"} continue
           set term
@@ -261,6 +272,9 @@ foreach {inst peers} $registers {
   }
   [$inst findITerm SCD] connect $chain
   lappend stitched "[$inst getName] after [$nearest getName] on [[[$nearest findITerm CLK] getNet] getName]"
+}
+if {[llength $::sync_ends]} {
+  fail "the removed flops leave the synchronizer stage [lindex $::sync_ends 0] before a lockup latch or a chain's end, and no new flop of its clock follows it"
 }
 
 # Sweep: a cell whose outputs reach no pin is removed, with the antenna

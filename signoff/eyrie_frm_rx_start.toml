@@ -5,7 +5,8 @@ patience = 3
 # Release 1.1: release 1.0's routed layout with the receive-start ECO
 # (eco/rx_start). Its sources are the copy that make eco-sources-rx_start
 # patches, and its netlist is release 1.0's synthesized netlist with the same
-# change.
+# change. The hand-off views in views/ belong to the latest release, so they
+# are named in its configuration and not here.
 [files]
 synth = "build/eco/rx_start/flow/synth_eco/eyrie_frm.v"
 def = "build/eco/rx_start/flow/final/eyrie_frm.def"
@@ -104,20 +105,3 @@ name = "rx_tail_stored"
 patch = "eco/rx_start/faults/rx_tail_stored.patch"
 build = "make eco-sources-rx_start"
 fails = "bench"
-# hand-off views, rebuilt from the final layout by make handoff
-[[rebuilt]]
-committed = "views/eyrie_frm_slow.lib"
-built = "build/flow/handoff/eyrie_frm_slow.lib"
-
-[[rebuilt]]
-committed = "views/eyrie_frm_typical.lib"
-built = "build/flow/handoff/eyrie_frm_typical.lib"
-
-[[rebuilt]]
-committed = "views/eyrie_frm_fast.lib"
-built = "build/flow/handoff/eyrie_frm_fast.lib"
-
-[[rebuilt]]
-committed = "views/eyrie_frm.lef"
-built = "build/flow/handoff/eyrie_frm.lef"
-

@@ -14,6 +14,9 @@ DERIVE_NEW_SYNTH = $(ECO_SYNTH)
 DERIVE_OUT_ODB = $(FLOW_DIR)/11_function.odb
 include flow/eco_derive.mk
 
+# the level's own checks in make signoff, beside the project's
+ECO_OWN_CHECKS = rx-overflow-loss test-eco-derive test-eco-derive-compare
+
 .PHONY: eco-level
 eco-level: $(FLOW_DIR)/11_antenna.def $(FINAL_DIR)/$(DESIGN_NAME).gds
 
