@@ -2,6 +2,18 @@
 
 include tools/tools.mk
 
+# A make on one ECO's level needs only ECO_NAME=NAME; the rest follows, so that
+# the level's timing ECO never starts from a fresh layout of its sources.
+ifdef ECO_NAME
+FLOW_DIR ?= build/eco/$(ECO_NAME)/flow
+DESIGN_JSON ?= build/eco/$(ECO_NAME)/design.json
+SRC_DIR ?= build/eco/$(ECO_NAME)/src
+SIM_DIR ?= build/eco/$(ECO_NAME)/sim
+SIGNOFF_CONFIG ?= signoff/eyrie_frm_$(ECO_NAME).toml
+SIGNOFF_RUN ?= build/eco/$(ECO_NAME)/signoff/parasitics
+override ECO_BASE = $(FLOW_DIR)/11_function.odb
+endif
+
 # layout flow of the frozen design, release 1.0, through GDS
 include flow/flow.mk
 

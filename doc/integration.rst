@@ -159,6 +159,15 @@ and including the first ``mrx_last``, so the decoder loses at most that one
 codeword; it needs no reset of its own with rst_rx_n. STATUS bits TX_CLOCK_ACTIVE and RX_CLOCK_ACTIVE show when both sides
 are running, and no port accepts a transfer before its side is out of reset.
 
+After rst_sys_n or SOFT_RESET_SYS the receive port takes codewords again at
+most 8 clk_sys cycles plus 8 clk_rx cycles after the reset ends (about 0.5 us
+at 20 MHz). A clk_sys reset clears the receive buffer at once on both sides,
+even while clk_rx is stopped, so nothing received before it is delivered or
+counted after it. A clk_rx stop across SOFT_RESET_SYS is a loss, and the
+port is then ready as after a loss. (Releases 1.0 and 1.1 left the clk_rx
+side of the buffer as it was when clk_sys was reset with clk_rx stopped, and
+could deliver frames from before the reset a second time.)
+
 Transmit stop and receive clock loss
 ------------------------------------
 
@@ -190,6 +199,14 @@ codeword that the loss cut and are discarded too; the first codeword stored
 is the first that starts once the receive side is ready. The decoder needs to
 do nothing. (Release 1.0 stored the rest of the cut codeword as a codeword of
 its own, often a short or odd one counted in RX_BAD_CODEWORDS.)
+
+RX_OVERFLOW counts each codeword that loses words to a full receive buffer or
+descriptor FIFO once, within 8 clk_sys cycles of its first lost word, and a
+later clk_rx loss, rst_rx_n or SOFT_RESET_RX no longer loses the count; only
+a clk_sys reset clears it, with every counter. The link's control can
+therefore read RX_OVERFLOW right after a loss of lock. (Releases 1.0 and 1.1
+counted an overflow only with the next stored codeword, so a loss or receive
+reset before that codeword lost it.)
 
 Test
 ----

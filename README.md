@@ -11,64 +11,78 @@ AXI4-Stream. It is one flat block in sky130hd at 83.33 MHz, with eight
 
 ![Routed layout](doc/images/eyrie_frm_routed.png)
 
-The picture shows the layout of release 1.1 (`make picture-final`), which is
-release 1.0's with the ECO's three cells and ten buffers added: the packet
-buffer on the west of rows A and B, the transmit pair in row A and the receive
-pair in row B on the east, the logic in the bands between them, and the clock
-roots with the clk_cfg registers in the north band under the clk_sys pin.
+The picture shows the layout of release 1.2 (`make ECO_NAME=rx_overflow
+picture-final`), which is release 1.1's with the overflow ECO's cells added
+and 580 cells taken out: the packet buffer on the west of rows A and B, the
+transmit pair in row A and the receive pair in row B on the east, the logic in
+the bands between them, and the clock roots with the clk_cfg registers in the
+north band under the clk_sys pin.
+
+## Release 1.2
+
+Release 1.2 is @@STATUS@@. Its figures come from run r10, a whole `make
+signoff` from an empty build folder in this checkout on commit @@COMMIT@@
+(runs/r10_release_1_2.rst).
+
+What changed in function, and why. RX_OVERFLOW, which the link's control
+reads, counted an overflowed codeword only with the next stored codeword's
+descriptor, so a clk_rx loss, rst_rx_n or SOFT_RESET_RX before that codeword
+lost the count (design review RC-3). The interface (doc/interface.rst,
+section Codewords in) now counts each codeword that loses words to a full
+buffer or descriptor FIFO once, within 8 clk_sys cycles of its first lost
+word, whatever follows, and drops the next codeword's bad mark when a reset
+comes between, since the reset already starts delineation again. In release
+1.2 the receive port steps a two-bit Gray count at the first lost word,
+cleared only by the clk_sys reset through a reset synchronizer of its own,
+and clk_sys counts its steps into RX_OVERFLOW; the descriptors no longer
+carry a count (181 flops fewer). The interface also gives the receive port's
+bound after a clk_sys reset (RC-8): 8 clk_sys plus 8 clk_rx cycles. A review
+of the change from the requirements, the interface and the change alone
+(doc/design_review.rst, RC-10 to RC-19) found one older fault: a clk_sys
+reset with clk_rx stopped left the buffer's clk_rx side as it was, so frames
+from before the reset could leave twice (RC-15). That side is now cleared by
+the clk_sys reset at once. The bench run `rx_overflow_loss` (41 cases, `make
+rx-overflow-loss`) failed on release 1.1 with 69 errors and case R7 of
+`rx_ready_mid_codeword` failed on the change as first written; both pass on
+1.2. Release 1.1's count is planted as the fault `overflow_on_descriptor`, and
+a count cleared with the receive port as `count_reset_with_port`.
+
+How it reached the layout. The ECO is derived, not drawn: the patched sources
+are synthesized, flow/eco_derive.py compares every endpoint of release 1.1's
+layout netlist with the new netlist (registers matched by name, logic by
+structure and on 4,096 random patterns), and flow/eco_derive.tcl copies the
+changed cones into release 1.1's routed database, bridges the scan chains
+round the removed flops, sweeps what they alone fed, places the new cells
+beside their fan-in with every other cell locked and routes only the touched
+nets. Against release 1.1: 49 cells added (the derivation's 23 logic cells and 10 flops, and 16 buffers of the timing ECO), 580 removed (181 flops, the 392 cells that only they read, and 7 clock leaf buffers left without sinks), 2 resized, 0 moved; 49 nets added, 588 removed, 144 reconnected and 158 of release 1.1's routed again; the ten new flops on four clock leaves; die, rows and pins the same (`make ECO_NAME=rx_overflow eco-report`, which also compares with release 1.0; sign-off's frozen check holds placement, pins, pin order, outline, ports and clock trees, with the changed cells listed). The timing ECO, antenna, fill and
+GDS stages follow unchanged. The netlist that sign-off compares with is the
+synthesis of the patched sources, which its equivalence check proves equal
+to the final netlist; `make equiv-final` proves the final netlist equal to
+release 1.2's RTL and fails on release 1.1's netlist. On release 1.1's own
+change the same method (`make ECO_NAME=rx_start eco-derive-trial`) gives a
+layout equal to the drawn one at all 25,947 register pins and outputs, with
+other cells and places, so release 1.1 keeps its drawn stage.
+
+Building the releases. Release 1.0 is the frozen design in rtl/, tb/ and
+flow/: `make base` builds its routed layout and checks its DEF digest against
+run r07's. Release 1.1 is `make eco-flow-rx_start`, which checks its routed
+and final DEFs against run r09's digests. Release 1.2 is `make
+eco-flow-rx_overflow`. Each has its own sign-off configuration
+(signoff/eyrie_frm.toml, signoff/eyrie_frm_rx_start.toml,
+signoff/eyrie_frm_rx_overflow.toml).
 
 ## Release 1.1
 
-Release 1.1 is signed off. Its layout and every figure below come from run
-r09, a whole `make signoff` from an empty build folder in this checkout on
-commit cc9594a, which ended in SIGNOFF PASS with the lock, goals and record
-checks applying (runs/r09_release_1_1.rst, with the report's closing lines
-and the ECO's change report). Later commits change documents only.
-signoff/pending holds one row of the project's own, the count described
-under RC-3 below.
-
-What changed in function, and why. The receive port took the rest of a
-codeword as a codeword of its own when it became ready in the middle of one
-(after rst_rx_n, SOFT_RESET_RX, a clk_sys reset or a clk_rx return after loss
-of lock), so each loss of lock could add a short or odd codeword to
-RX_BAD_CODEWORDS, which the link's adaptive-modulation control reads, or
-store a partial codeword as a whole one. The interface (doc/interface.rst,
-section Resets) says the port takes the first codeword that starts once it is
-ready. In release 1.1 frm_rx_port has one more register, start_q, which
-follows whether the next word starts a codeword through every reset but
-rst_rx_n, and the port takes words only from a codeword that it saw start.
-The bench run `rx_ready_mid_codeword` and the receive counters of
-`stop_restart` failed on release 1.0's RTL (commit 43cceb3, bench 16 of 18
-runs) and pass on 1.1. A review of the change from the requirements, the
-interface and the change alone worked nine cases through it
-(doc/design_review.rst, RC-1 to RC-9); release 1.0's port is planted as the
-fault `rx_tail_stored`, which the bench catches.
-
-How it reached the layout. Release 1.1 is release 1.0's routed layout with a
-scripted functional ECO, not a new layout. The repository keeps the frozen
-design (rtl/, tb/, model/, constraints/ and the flow's stages are release
-1.0's), and the ECO is a patch set in eco/rx_start/: an RTL patch, a test
-patch and its layout stage. `make base` builds release 1.0's routed layout
-from this checkout and checks that its DEF has release 1.0's digest;
-`make eco-flow-rx_start` applies the patches to a copy of the sources under
-build/eco/rx_start/src, and eco/rx_start/layout.tcl adds the three cells of
-the change (a scan flop beside open_q on its clock leaf, its enable mux, and
-an o21a at the old load of mrx_valid) to the base layout, places them beside
-their fan-in with every other cell locked and routes again only the nine nets
-whose pins changed. The timing ECO, antenna, fill and GDS stages follow
-unchanged: the timing ECO buffered the new long nets (10 buffers) and resized
-the two input buffers, and left setup and hold where they were. The netlist
-that sign-off compares with is release 1.0's synthesized netlist with the
-same change (eco/rx_start/netlist.py). Against release 1.0: 13 cells added,
-0 removed, 2 resized, 0 moved; 13 nets added, 6 reconnected, 10 of the base's
-routed again; one new clk_rx sink; die, rows and pins the same (`make
-eco-report`; sign-off's frozen check holds placement, pins, pin order,
-outline, ports and clock tree). The equivalence tool proves the final netlist
-equal to the RTL of release 1.1 (`make equiv-final`, exit 0) and fails on
-release 1.0's netlist (exit 1). The abstract differs from release 1.0's only
-in the antenna gate area of mrx_valid and mrx_last, from the resized input
-buffers. Rebuilt from this checkout, release 1.1's routed DEF before fill and
-its final DEF have run r09's digests, which make checks.
+Release 1.1 was signed off by run r09 on commit cc9594a (runs/r09_release_1_1.rst).
+It changed the receive port so that it takes only a codeword that it saw
+start after a reset or a clk_rx return (design review RC-1 to RC-9). It is
+the ECO eco/rx_start on release 1.0's routed layout: three cells drawn by
+eco/rx_start/layout.tcl beside their fan-in, nine nets routed again, then
+the timing ECO's ten buffers and two resized input buffers; 13 cells added,
+0 removed, 0 moved. Moved into the ECO form of this checkout, its bench
+passes again with the same stop-restart figure (43,150 cycles), its eight
+planted faults are caught on the patched copy, and its routed and final DEFs
+rebuild to r09's digests; the rest of r09 was not run again.
 
 ## Targets and results
 
@@ -178,7 +192,8 @@ folder has an RTL patch and a test patch, which make applies in order with
 those of the ECOs before it to a copy of rtl/, tb/, model/ and design.json
 under build/eco/NAME/src, and a level.mk that gives its layout stage. Each
 release has its own sign-off configuration: signoff/eyrie_frm.toml for
-release 1.0 and signoff/eyrie_frm_rx_start.toml for release 1.1. They share
+release 1.0, signoff/eyrie_frm_rx_start.toml for release 1.1 and
+signoff/eyrie_frm_rx_overflow.toml for release 1.2. They share
 signoff/eyrie_frm.shared.toml and include the locked limits unchanged, and
 an ECO's configuration adds a [frozen] table on the layout it was applied to
 and goals of its own.
@@ -207,13 +222,15 @@ runs/signoff.csv after a change that moves the main figures.
 Release 1.0 alone: `make base` gives its routed layout, `make final` its GDS
 in build/flow/final, and `make signoff-level` signs it off with
 signoff/eyrie_frm.toml. Release 1.1 alone: `make eco-flow-rx_start`, which
-also checks that its routed and final DEFs have run r09's digests.
+also checks that its routed and final DEFs have run r09's digests. Release
+1.2 alone: `make eco-flow-rx_overflow`.
 
 Single stages of the frozen design: `make synth`, `floorplan`, `pdn`, `scan`,
 `place`, `stitch`, `dpl`, `cts`, `grt`, `drt`, `eco`, `antenna`, `final`.
-On a level, `make FLOW_DIR=build/eco/NAME/flow ...` with the variables that
-eco/eco.mk's eco_level gives, or `make eco-sources-NAME` for the patched
-sources alone. `make report` gives placed timing and congestion,
+On a level, `make ECO_NAME=NAME TARGET` (for example `make
+ECO_NAME=rx_overflow eco-report`), and `make eco-sources-NAME` for the
+patched sources alone. `make rx-overflow-loss` runs the bench run
+`rx_overflow_loss` on the latest release's sources. `make report` gives placed timing and congestion,
 `make clock-stages` the stages of the latest clk_sys sinks, `make
 power-sources` the sign-off feed points, and `make picture-final` the picture
 above. A stage is rebuilt when the content of a script, setting or source
