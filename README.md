@@ -125,59 +125,67 @@ modes func and shift with a reason on every exception; the flow from
 synthesis to GDS (scan flops and eight chains with lockup latches, clock trees
 with the clk_cfg divider at the clk_sys root, repair in both modes and
 corners, routing on met1 to met4, an ECO stage and an antenna round on the
-routed layout, fill and the GDS merge); release 1.0's layout rebuilt from its
-commit and the functional ECO of release 1.1 on it, with its change report
-and its equivalence with the RTL; the hand-off views and their check in a
-parent design; the project's own checks (floorplan and scan, supply layers,
-scan shift, four-state reset, the model's self-test, stop-restart for ten
-seeds on RTL and one on the netlist, clock skew and insertion and clock slew
-on the sign-off extraction, utilization, hand-off views, antennas, the final
-netlist's equivalence), each seen to fail on a damaged input.
+routed layout, fill and the GDS merge); release 1.0's layout rebuilt from
+this checkout, and the functional ECOs of releases 1.1 (drawn) and 1.2
+(derived from synthesis) as patch sets in eco/, each with its configuration,
+change report and equivalence with its RTL; the hand-off views and their
+check in a parent design; the project's own checks (floorplan and scan,
+supply layers, scan shift, four-state reset, the model's self-test,
+stop-restart for ten seeds on RTL and one on the netlist, the receive
+overflow run, clock skew and insertion and clock slew on the sign-off
+extraction, utilization, hand-off views, antennas, the final netlist's
+equivalence, the derivation's refusals), each seen to fail on a damaged
+input.
 
-RTL freeze: the RTL was frozen at commit 2d1b68b for release 1.0; its one
-later change is the receive port's (commit 6931b63), whose reason is the
-failing bench run `rx_ready_mid_codeword`. A later RTL change needs a reason
-from a report, a review or a failing test, named in its commit, and reaches
-the layout as a functional ECO.
+RTL freeze: rtl/ is release 1.0's RTL, frozen at commit 2d1b68b. Later RTL
+changes are patches in eco/, each with the failing test that gave its reason
+named in its commit, and reach the layout as a functional ECO on the release
+before.
 
-One row stands in signoff/pending, the project's own check `make
-rx-overflow-loss`: a codeword discarded whole while 16 are held reaches
-RX_OVERFLOW, and the bad mark of the next stored codeword, only through that
-next codeword's descriptor, so a clk_rx loss, rst_rx_n or SOFT_RESET_RX before
-it loses both (design review RC-3). Release 1.0 does the same; the fix would
-be a second RTL change and ECO, and is left for a later release. These
-weaknesses are known and listed:
+@@PENDING@@ These weaknesses are known and listed:
 
-- clk_sys insertion is 3.432 ns on the sign-off extraction (3.420 ns on the
-  global-route estimate) against 3.5 ns, a margin of 0.07 ns. Trials on the
-  same RTL moved it between 3.37 and 4.43 ns with the shape of the tree (runs
-  r05d and r07), so a new layout can use up the margin; the ECO of release
-  1.1 did not touch the clk_sys tree.
-- One mutant survives: the Gray copy's clear at release, which is stale for
-  12 ns and read by clk_tx one edge later (tb/README.rst gives the argument).
-  Of the 30 mutants drawn, one touches the new receive logic (word_valid
-  inverted as low_q's load enable, caught); none changes start_q or
-  word_valid's own expression, and sign-off cannot aim mutants at them. The
-  broken copies of the new logic that the bench was tried on by hand are in
-  tb/README.rst.
+- clk_sys insertion is @@CLKSYS@@ ns on the sign-off extraction against
+  3.5 ns. Trials on the same RTL moved it between 3.37 and 4.43 ns with the
+  shape of the tree (runs r05d and r07), so a new layout can use up the
+  margin; neither ECO touched the clk_sys tree's shape.
+- Mutants: @@MUTANTS@@. The run `rx_overflow_loss` is not one of the sign-off
+  bench's twelve runs (its limit), so coverage and mutants do not count it;
+  the count's logic is exercised in the sign-off runs only by `stalls` and
+  `rx_ready_mid_codeword`.
+- The receive overflow cases with a full buffer run clk_rx at 2.2 ns, outside
+  the interface's rates, because delineation outruns the port at any legal
+  rate, and place an event only near, not on, the first lost word. The
+  snapshot lands 9 to 13 clk_sys cycles after that word, so a count a few
+  cycles late passes. No case sends a codeword into the full FIFO between a
+  clk_rx return and the end of the loss reset (RC-17), and the 32-bit wrap
+  of RX_OVERFLOW is not reached (RC-13). A static hazard in the synthesized
+  enable of the two-bit count at an rx_rst_n edge is not excluded (RC-19).
+- R7's SOFT_RESET_SYS cases always include a declared loss, and the bench
+  reads the port's ready time there from the loss rules; no case has
+  SOFT_RESET_SYS with clk_rx stopped and no loss. The bench reads "8 clk_sys
+  plus 8 clk_rx cycles" as 8 clk_sys edges and then 8 clk_rx edges.
 - The bench case for a return while 16 codewords are held (RC-3) cannot
   reach that state at a return, since every return resets the buffer as a
-  unit; it meets the full FIFO at the reset's entry instead. The short
-  codewords around the ready moment (RC-4) bound the bad codewords rather than
-  count them, since the ready moment is not seen at the ports. The rule that
-  a codeword is stored two clk_rx edges after its `mrx_last` lives in the
-  bench, not in the model.
+  unit; the short codewords around the ready moment (RC-4) bound the bad
+  codewords rather than count them. The rule that a codeword is stored two
+  clk_rx edges after its `mrx_last` lives in the bench, not in the model.
 - No bench run toggles scan_clk, so scan is covered by the scan shift
   simulation on the final netlist alone. No test patterns exist.
 - The stop-restart run's bound of 50,000 clk_sys cycles is measured, not
   proven: its count of stops and its traffic are fixed and only the phases are
-  random, and 30 seeds on RTL took 41,097 to 44,212 cycles.
-- The interface gives no bound for when the receive port takes codewords
-  after a clk_sys reset (design review RC-8); the bench waits a margin of its
-  own, as it does after a loss, whose reset has a minimum length only.
-- The ECO's new nets made the timing ECO resize the input buffers of
-  mrx_valid and mrx_last (buf_6 to clkbuf_1 and buf_2), so the abstract's
-  antenna gate area of these two pins differs from release 1.0's.
+  random.
+- The derivation compares endpoints on random patterns; 118 endpoints that
+  seldom toggle are trusted on them, and only the equivalence proofs of the
+  final netlist settle the result. It adds and removes flip-flops only, and
+  places cells at the mean of their pins without timing. files.synth of
+  release 1.2 is the synthesis of its patched sources, not release 1.1's
+  netlist with the change, since the change names layout nets; sign-off's
+  equivalence check proves the final netlist equal to it. Release 1.1 keeps
+  its drawn stage, which the derivation reproduces in function but not in
+  cells, names or places.
+- The ECO of release 1.1 made the timing ECO resize the input buffers of
+  mrx_valid and mrx_last, so the abstract's antenna gate area of these two
+  pins differs from release 1.0's.
 - The router's own antenna check credits the driver's diffusion to nets into
   SRAM pins, where sign-off does not, so OpenROAD's check of the routed DEF
   stands in for it in the flow (tools/README.rst).
