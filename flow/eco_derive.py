@@ -466,7 +466,9 @@ class Patch:
         for net, value in self.values.items():
             key = layout.anchor(net)
             if key is not None:
-                self.anchors.setdefault(key, net)
+                # the first net by name, whatever order the simulation gave
+                if key not in self.anchors or net < self.anchors[key]:
+                    self.anchors[key] = net
             elif not rare(value):
                 rank = (self.buffer_depth(net), net)
                 if value not in self.available or rank < self.available[value][0]:
