@@ -14,6 +14,21 @@ eyrie_frm,setup_slack_ns,0.496586
 eyrie_frm,synth_cells,19066
 eyrie_frm,timed_endpoints,38092
 eyrie_frm,wire_length_um,1.92136e+06
+eyrie_frm_rx_overflow,bench_carrier_mbps,1200
+eyrie_frm_rx_overflow,bench_stop_restart_cycles,43150
+eyrie_frm_rx_overflow,cell_area_um2,309511
+eyrie_frm_rx_overflow,core_area_um2,5.78054e+06
+eyrie_frm_rx_overflow,die_area_um2,5.88938e+06
+eyrie_frm_rx_overflow,excepted_endpoints,12614
+eyrie_frm_rx_overflow,exceptions,25
+eyrie_frm_rx_overflow,hold_slack_ns,0.055674
+eyrie_frm_rx_overflow,max_delays_ns,12
+eyrie_frm_rx_overflow,period_ns,12
+eyrie_frm_rx_overflow,power_mw,91.5651
+eyrie_frm_rx_overflow,setup_slack_ns,0.497032
+eyrie_frm_rx_overflow,synth_cells,18458
+eyrie_frm_rx_overflow,timed_endpoints,37051
+eyrie_frm_rx_overflow,wire_length_um,1.91515e+06
 eyrie_frm_rx_start,bench_carrier_mbps,1200
 eyrie_frm_rx_start,bench_stop_restart_cycles,43150
 eyrie_frm_rx_start,cell_area_um2,317105
