@@ -153,6 +153,9 @@ for {set round 0} {$round < 20} {incr round} {
     foreach term [$inst getITerms] {
       set net [$term getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 30} continue
+      # a tie cell says nothing of where the logic is
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [string match *__conb_* [[[$driver getInst] getMaster] getName]]} continue
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
         if {$neighbour eq $inst} continue
