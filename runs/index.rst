@@ -45,4 +45,11 @@ r09    cc9594a   r07's layout    +0.50     0.00      +0.05     none       0     
                  GDS, SIGNOFF                        ff)       routes 9
                  PASS (release                                 nets)
                  1.1)
+r10    9a56237   r09's layout    +0.50     0.00      +0.06     none       0      309,511      r10_release_1_2.rst
+                 with the                            (shift,   (ECO                 (cells)
+                 derived ECO,                        ff)       routes
+                 GDS, record;                                  176 nets)
+                 FAIL (views
+                 not yet
+                 renewed)
 =====  ========  ==============  ========  ========  ========  =========  =====  ===========  =================================

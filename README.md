@@ -20,9 +20,21 @@ north band under the clk_sys pin.
 
 ## Release 1.2
 
-Release 1.2 is @@STATUS@@. Its figures come from run r10, a whole `make
-signoff` from an empty build folder in this checkout on commit @@COMMIT@@
-(runs/r10_release_1_2.rst).
+Release 1.2 is not signed off yet. Its figures come from run r10, the
+recording run (`make signoff-record`) on commit 9a56237
+(runs/r10_release_1_2.rst): 31 sign-off checks passed, among them slack in
+every mode and corner, frozen, crossings, equiv, rtl, DRC, LVS, faults (10 of
+10) and goals, and one failed, the hand-off views, which were still release
+1.1's when it started and were renewed from its layout afterwards. The whole
+`make signoff` from an empty build folder with the record compared, which
+would sign the release off, was not run in this session. Two fixes to the
+derivation came after r10 (a tie net chosen by name, and tie cells left out
+of a new cell's place), so the present commit builds a layout that differs
+from r10's in the place of the two new reset-synchronizer flops and a few
+routes. On that layout, built from an empty folder, partial sign-off runs
+passed lock, rebuilt (the committed views), frozen, crossings, equiv, slack
+(setup +0.498 ns, hold +0.053 ns) and record against r10's rows; DRC, LVS,
+power, IR, gatesim, coverage, mutants and faults were not run on it again.
 
 What changed in function, and why. RX_OVERFLOW, which the link's control
 reads, counted an overflowed codeword only with the next stored codeword's
@@ -86,32 +98,32 @@ rebuild to r09's digests; the rest of r09 was not run again.
 
 ## Targets and results
 
-| target | specification | measured | run | status |
+| target | specification | measured (release 1.2) | run | status |
 |---|---|---|---|---|
-| setup slack, every mode and corner, extracted, 5% OCV | 0 ns or more | +0.497 ns (func, ss_100C_1v60); shift +9.53 ns | r09 | met |
-| hold slack, every mode and corner | 0 ns or more | +0.046 ns (shift, ff_n40C_1v95); func +0.067 ns | r09 | met |
-| recovery and removal on every asynchronous reset pin | met at both corners | met in every mode and corner (sign-off slack) | r09 | met |
-| clock skew in each functional domain, SRAM pins included | 0.6 ns | clk_sys 0.33, clk_cfg 0.22, clk_tx 0.11, clk_rx 0.09 ns at ss, on the sign-off extraction | r09, check-clocks | met |
-| insertion delay | 3.5 ns; clk_cfg 4.0 ns from the clk_sys pin | clk_sys 3.432 ns, clk_cfg 3.50, clk_tx 1.71, clk_rx 2.01 ns at ss, on the sign-off extraction (3.420 ns for clk_sys on the estimate, as release 1.0 gave it) | r09, check-clocks; r08 | met |
-| clock slew | 150 ps at the typical corner; 0.75 ns in the constraints | 130 ps; at most 0.38 ns at ss on the extraction | r09, clocks and check-clock-slew | met |
-| outline | 46% in a 2:1 rectangle, long side north; die 5.83 to 5.95 mm2 | core 3,400.32 x 1,700.00 um, die 5.889 mm2, 45.8% | r09, goals and check-utilization | met |
-| signals on met1 to met4, power on met4 and met5 | no other layer | signals met1 to met4; supply met5 straps, met4, met1 rails | r09, routing; r07, check-floorplan | met |
-| static IR drop | 3% per rail, 4 mW per SRAM | 0.20% (3.57 mV), fed at the strap ends (estimate) | r09 | met |
-| DRC, LVS, antennas, routing | clean | 0 DRC errors, LVS clean, 0 antenna nets, 0 router violations | r09 | met |
-| equivalence and RTL comparison of the final netlist | proved | equiv (with release 1.0's netlist plus the ECO) and rtl pass (scan_en held 0); `make equiv-final` proves the final netlist equal to the RTL, exit 0 | r09 | met |
-| layout against release 1.0 (the ECO) | only the change | 13 cells added, 0 removed, 2 resized, 0 moved; 10 nets of the base routed again; one new clock sink; die, rows and pins the same | r09, frozen and eco-report | met |
-| bench runs | all pass | 18 of 18 on RTL; gatesim on the synthesized and final netlists | r09 | met |
-| coverage | 90% of lines and branches | 100% of 1,136 lines, 99.8% of 518 branches (the missed one is in frm_tx_buffer) | r09 | met |
-| mutants | 85%, 70% in control | 29 of 30 (96.7%), 20 of 20 in control | r09 | met |
-| planted faults | each caught | 8 of 8, release 1.0's receive port among them | r09 | met |
-| carrier throughput | at least 1,200 Mb/s | 1,200 Mb/s (workload run) | r09 | met |
-| scan | eight chains, shift through every chain | 8 chains of 724 to 726 flops (the new register in chain 7); every chain shifts on the final netlist | r09, scan-shift | met |
-| control outputs after reset, four states | none unknown | none, on RTL and the final netlist | r09, reset-x | met |
-| stop-restart run | under 50,000 clk_sys cycles; passes on RTL and the final netlist | 25 stops per modem clock; ten seeds on RTL in 41,395 to 43,686 cycles, receive counters checked after every clk_rx return; seed 2 passes on the final netlist; 43,150 in sign-off's bench | r09, stop-restart | met |
-| hand-off views | views that a parent can read | slow, typical and fast models within 9 ps of the block's port slack | r09, check-handoff | met |
-| size | about 28,000 placed cells (the plan's size section); ceiling 72,000 | 19,069 synthesized (release 1.0's 19,066 and the ECO's three), 317,105 um2 of cells | r09 | met |
-| power (workload run, typical corner) | no limit | 92.1 mW, 65.3 mW of it the SRAMs (estimate) | r09 | figure |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | r09 | met |
+| setup slack, every mode and corner, extracted, 5% OCV | 0 ns or more | +0.497 ns (func, ss_100C_1v60); shift +9.53 ns | r10 | met |
+| hold slack, every mode and corner | 0 ns or more | +0.056 ns (shift, ff_n40C_1v95); func +0.058 ns | r10 | met |
+| recovery and removal on every asynchronous reset pin | met at both corners | met in every mode and corner (sign-off slack) | r10 | met |
+| clock skew in each functional domain, SRAM pins included | 0.6 ns | clk_sys 0.31, clk_cfg 0.22, clk_tx 0.11, clk_rx 0.24 ns at ss, on the sign-off extraction (clk_rx's was 0.09 ns before seven of its leaves went) | check-clocks, present commit | met |
+| insertion delay | 3.5 ns; clk_cfg 4.0 ns from the clk_sys pin | clk_sys 3.416 ns, clk_cfg 3.497, clk_tx 1.714, clk_rx 2.004 ns at ss, on the sign-off extraction | check-clocks, present commit | met |
+| clock slew | 150 ps at the typical corner; 0.75 ns in the constraints | 130 ps | r10, clocks | met |
+| outline | 46% in a 2:1 rectangle, long side north; die 5.83 to 5.95 mm2 | core 3,400.32 x 1,700.00 um, die 5.889 mm2, 45.7% | r10, goals | met |
+| signals on met1 to met4, power on met4 and met5 | no other layer | signals met1 to met4; supply met5 straps, met4, met1 rails | r10, routing | met |
+| static IR drop | 3% per rail, 4 mW per SRAM | 0.20% (3.56 mV), fed at the strap ends (estimate) | r10 | met |
+| DRC, LVS, antennas, routing | clean | 0 DRC errors, LVS clean, 0 antenna nets, 0 router violations | r10 | met |
+| equivalence and RTL comparison of the final netlist | proved | equiv (with the synthesis of the patched sources) and rtl pass (scan_en held 0); `make equiv-final` proves the final netlist equal to release 1.2's RTL, exit 0, and fails on release 1.1's netlist | r10 | met |
+| layout against release 1.1 (the ECO) | only the change | 49 cells added, 580 removed, 2 resized, 0 moved; 158 nets of release 1.1 routed again; die, rows and pins the same | r10, frozen and eco-report | met |
+| bench runs | all pass | 18 of 18 on RTL; gatesim on the synthesized and final netlists; `rx_overflow_loss` (41 cases) passes | r10 | met |
+| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | r10 | met |
+| mutants | 85%, 70% in control | 28 of 30 (93.3%), 20 of 20 in control | r10 | met |
+| planted faults | each caught | 10 of 10, release 1.1's count and release 1.0's port among them | r10 | met |
+| carrier throughput | at least 1,200 Mb/s | 1,200 Mb/s (workload run) | r10 | met |
+| scan | eight chains, shift through every chain | 8 chains, 568 to 726 flops (chain 7 lost the descriptors' overflow flops); every chain shifts on the final netlist | scan-shift | met |
+| control outputs after reset, four states | none unknown | none, on RTL and the final netlist | reset-x | met |
+| stop-restart run | under 50,000 clk_sys cycles; passes on RTL and the final netlist | 25 stops per modem clock; ten seeds on release 1.2's RTL in 41,395 to 43,686 cycles; seed 2 passes on the final netlist; 43,150 in sign-off's bench | stop-restart, present commit | met |
+| hand-off views | views that a parent can read | slow, typical and fast models within 9 ps of the block's port slack in a parent design | check-handoff, present commit | met |
+| size | about 28,000 placed cells (the plan's size section); ceiling 72,000 | 18,458 synthesized, 309,511 um2 of cells | r10 | met |
+| power (workload run, typical corner) | no limit | 91.6 mW, 65.3 mW of it the SRAMs (estimate) | r10 | figure |
+| sign-off | SIGNOFF PASS | not reached: r10 is a recording run with the views then stale (31 passed, rebuilt failed); no whole run since | r10 | open |
 
 Slack, power and IR-drop figures rest on the typical-only SRAM model and are
 estimates.
@@ -142,13 +154,13 @@ changes are patches in eco/, each with the failing test that gave its reason
 named in its commit, and reach the layout as a functional ECO on the release
 before.
 
-@@PENDING@@ These weaknesses are known and listed:
+signoff/pending holds no row. These weaknesses are known and listed:
 
-- clk_sys insertion is @@CLKSYS@@ ns on the sign-off extraction against
+- clk_sys insertion is 3.416 ns (3.432 ns in release 1.1) on the sign-off extraction against
   3.5 ns. Trials on the same RTL moved it between 3.37 and 4.43 ns with the
   shape of the tree (runs r05d and r07), so a new layout can use up the
-  margin; neither ECO touched the clk_sys tree's shape.
-- Mutants: @@MUTANTS@@. The run `rx_overflow_loss` is not one of the sign-off
+  margin; the ECOs changed only the tree's loads (release 1.2 took 19 clk_sys sinks away).
+- Mutants: 28 of 30 and 20 of 20 in control logic (run r10): the Gray copy's clear at release, stuck at 0 (frm_tx_buffer; tb/README.rst gives the argument), and the packet buffer's read enable stuck at 1 as the condition of its bank register, which no test answers yet. The run `rx_overflow_loss` is not one of the sign-off
   bench's twelve runs (its limit), so coverage and mutants do not count it;
   the count's logic is exercised in the sign-off runs only by `stalls` and
   `rx_ready_mid_codeword`.
@@ -217,7 +229,11 @@ checks in both modes (no unconstrained endpoint, no constraint that matches
 nothing, legal macros, every supply connected), equivalence of the placed
 netlist with the RTL, `signoff run --early` on the placed DEF, and the
 floorplan, scan and supply-layer check together with its tests on damaged
-layouts. CI does not build the released layout.
+layouts. CI does not build the released layout. On a clean clone of commit
+b964827 with an empty HOME, the sign-off part took 44 minutes beside the
+recording run r10 (bench, coverage and mutants pass; the three builds of the
+bench take most of it) and the flow part 2 minutes, over the 20 minutes that
+CI aims at and over 40 minutes under that load.
 
 The whole flow and sign-off run outside CI with `make signoff`. It builds
 release 1.0's routed layout (`make base`), then each ECO's level in turn
