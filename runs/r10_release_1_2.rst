@@ -68,9 +68,17 @@ by partial sign-off runs::
    PASS  record       4 of 4 items passed
    figures: period_ns=12 setup_slack_ns=0.49815 hold_slack_ns=0.052532
 
-DRC, LVS, power, IR, routing, gatesim, bench, coverage, mutants and faults
-were not run again on it; its differences from r10's layout are the places
-of two flops and the routes of the nets that touch them.
+The project's own checks of ``make signoff`` passed on it (make -k, exit 0),
+among them the clock checks on its sign-off extraction (clk_sys insertion
+3.416 ns, skew 0.311 ns; clk_rx skew 0.239 ns), scan shift through all eight
+chains, the four-state reset run, ten stop-restart seeds in 41,395 to 43,686
+cycles and seed 2 on the netlist, the hand-off check, equiv-final,
+rx-overflow-loss and the derivation's refusals, and the derived trial on
+release 1.1's change (25,947 pins equal). Against release 1.1 it has 47
+cells added, 580 removed, 2 resized, 0 moved. DRC, LVS, power, IR, routing,
+gatesim, bench, coverage, mutants and faults were not run again on it; its
+differences from r10's layout are the places of two flops and the routes of
+the nets that touch them.
 
 The ECO
 -------

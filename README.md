@@ -66,7 +66,7 @@ structure and on 4,096 random patterns), and flow/eco_derive.tcl copies the
 changed cones into release 1.1's routed database, bridges the scan chains
 round the removed flops, sweeps what they alone fed, places the new cells
 beside their fan-in with every other cell locked and routes only the touched
-nets. Against release 1.1: 49 cells added (the derivation's 23 logic cells and 10 flops, and 16 buffers of the timing ECO), 580 removed (181 flops, the 392 cells that only they read, and 7 clock leaf buffers left without sinks), 2 resized, 0 moved; 49 nets added, 588 removed, 144 reconnected and 158 of release 1.1's routed again; the ten new flops on four clock leaves; die, rows and pins the same (`make ECO_NAME=rx_overflow eco-report`, which also compares with release 1.0; sign-off's frozen check holds placement, pins, pin order, outline, ports and clock trees, with the changed cells listed). The timing ECO, antenna, fill and
+nets. Against release 1.1 (run r10): 49 cells added (the derivation's 23 logic cells and 10 flops, and 16 buffers of the timing ECO; 47 on the present commit's layout), 580 removed (181 flops, the 392 cells that only they read, and 7 clock leaf buffers left without sinks), 2 resized, 0 moved; 49 nets added, 588 removed, 144 reconnected and 158 of release 1.1's routed again; the ten new flops on four clock leaves; die, rows and pins the same (`make ECO_NAME=rx_overflow eco-report`, which also compares with release 1.0; sign-off's frozen check holds placement, pins, pin order, outline, ports and clock trees, with the changed cells listed). The timing ECO, antenna, fill and
 GDS stages follow unchanged. The netlist that sign-off compares with is the
 synthesis of the patched sources, which its equivalence check proves equal
 to the final netlist; `make equiv-final` proves the final netlist equal to
