@@ -196,3 +196,12 @@ patch = "eco/rx_overflow/faults/count_reset_with_port.patch"
 build = "make eco-sources-rx_overflow"
 command = "make rx-overflow-loss"
 says = "RX_OVERFLOW grew by"
+
+# the overflow pulses dropped while a clk_rx loss is pending, which only the
+# drain cases see
+[[fault]]
+name = "count_masked_in_loss"
+patch = "eco/rx_overflow/faults/count_masked_in_loss.patch"
+build = "make eco-sources-rx_overflow"
+command = "make rx-overflow-loss"
+says = "back during the loss drain, 1 discard 0 cycles after the return, after the discard: RX_OVERFLOW grew by 0"
