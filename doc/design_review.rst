@@ -217,9 +217,13 @@ RC-15  rst_sys_n or SOFT_RESET_SYS while clk_rx is  high      fault, older than 
 RC-16  clk_rx stops while a step is in the          medium    agrees: the step is a steady level at the   ``make rx-overflow-loss``: a 120 ns
        synchronizer, or returns at another rate.              source, and the loss reset does not clear   stop at the first lost word
                                                               it.
-RC-17  clk_rx returns during the loss drain, and a  low       the interface did not say; it now says      not covered: no case sends such a
-       codeword meets the still full FIFO before              that such a codeword counts in              codeword, and the model does not
-       the loss reset.                                        RX_OVERFLOW.                                count it
+RC-17  clk_rx returns during the loss drain, and a  low       the interface did not say; it now says      ``make rx-overflow-loss``: four
+       codeword meets the still full FIFO before              that such a codeword counts in              drain cases, one or two discards
+       the loss reset.                                        RX_OVERFLOW.                                at the return or 8 cycles after;
+                                                                                                          planted fault
+                                                                                                          ``count_masked_in_loss``, which
+                                                                                                          only these cases catch. A full
+                                                                                                          buffer there is not reached
 RC-18  A random start with rst_rx_n alone, before   low       the count's assertion fired on unknown      ``make reset-x`` on the RTL, which
        any clk_sys reset.                                     values; it now waits for the first clk_sys  failed on the assertion before
                                                               reset. The counters are undefined until     the fix
@@ -228,4 +232,13 @@ RC-19  rx_rst_n asserting exactly at the edge of a  low       not shown: a netli
        step, with a static hazard in the                      unchanged bit's enable with a hazard        show it
        synthesized enable of the count.                       could step the count back. Left as it is
                                                               and listed.
+RC-20  A run of codewords after clk_rx returns      low       found by a probe run while RC-17's cases    not covered: the probe was not
+       during the loss drain, back to back, while             were written: the port writes a codeword    committed, and no case checks how
+       the drain frees the descriptor FIFO.                   that finds room until the loss reset, so    many of such a run are counted
+                                                              such codewords fill the FIFO again and
+                                                              about every other one counts (16 of 40 in
+                                                              the probe). None is delivered. The
+                                                              interface read as if they were never
+                                                              stored; it now says that they are, and
+                                                              that each that finds the FIFO full counts.
 =====  ===========================================  ========  ==========================================  ===================================

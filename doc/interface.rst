@@ -485,10 +485,12 @@ as a unit. A declared loss always ends in this reset, or in a clk_sys reset
 (rst_sys_n or SOFT_RESET_SYS) that comes first and resets the buffer as a unit
 too, even when clk_rx returns
 before the drain has finished, and the reset then lasts at least 32 clk_sys
-cycles. Words that arrive before it ends are discarded. A codeword among them
-that finds the descriptor FIFO or the buffer still full, because clk_rx
-returned before the drain finished, counts in RX_OVERFLOW as any other
-overflow. When clk_rx is running
+cycles. Words that arrive before it ends are discarded. Until then the port
+still writes a codeword that finds room, and the reset drops it with the rest,
+so such codewords can fill the descriptor FIFO again as the drain frees it. A
+codeword that finds the descriptor FIFO or the buffer full, because clk_rx
+returned before the drain finished or because such codewords filled it again,
+counts in RX_OVERFLOW as any other overflow. When clk_rx is running
 again, the clk_rx side is released in step with it and delineation starts in
 HUNT. The port goes by the last word that it read before the clock stopped:
 unless that word carried ``mrx_last``, the words after the return up to the
