@@ -11,11 +11,12 @@ the whole sign-off run of release 1.1, unless another run is named. Release
 port: three cells added and nine nets routed again, with pins, outline,
 placement and clock trees unchanged but for one new clk_rx sink, so the
 figures of the two releases differ by a few picoseconds at most. Release 1.2
-(run r10) is release 1.1's layout with a second ECO in the receive buffer:
-49 cells added and 580 taken out, seven clk_rx leaf buffers among them, with
-pins, outline and the other cells' places unchanged. Its timing models in
-views/ show clk_rx reaching the block's registers about 0.16 ns earlier at
-ss; its setup slack is release 1.1's and its hold slack 10 ps better.
+(signed off by run r11) is release 1.1's layout with a second ECO in the
+receive buffer: 47 cells added and 580 taken out, seven clk_rx leaf buffers
+among them, with pins, outline and the other cells' places unchanged. Its
+timing models in views/ show clk_rx reaching the block's registers about
+0.16 ns earlier at ss; its setup slack is release 1.1's and its hold slack
+7 ps better.
 
 Pins
 ----

@@ -52,4 +52,11 @@ r10    9a56237   r09's layout    +0.50     0.00      +0.06     none       0     
                  FAIL (views
                  not yet
                  renewed)
+r11    fd7d60a   make signoff    +0.50     0.00      +0.05     none       0      309,508      r11_release_1_2.rst
+                 from empty:                         (shift,   (ECO                 (cells)
+                 1.0, 1.1 and                        ff)       routes
+                 1.2 built,                                    176 nets)
+                 GDS,
+                 SIGNOFF PASS
+                 (release 1.2)
 =====  ========  ==============  ========  ========  ========  =========  =====  ===========  =================================

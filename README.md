@@ -20,21 +20,14 @@ north band under the clk_sys pin.
 
 ## Release 1.2
 
-Release 1.2 is not signed off yet. Its figures come from run r10, the
-recording run (`make signoff-record`) on commit 9a56237
-(runs/r10_release_1_2.rst): 31 sign-off checks passed, among them slack in
-every mode and corner, frozen, crossings, equiv, rtl, DRC, LVS, faults (10 of
-10) and goals, and one failed, the hand-off views, which were still release
-1.1's when it started and were renewed from its layout afterwards. The whole
-`make signoff` from an empty build folder with the record compared, which
-would sign the release off, was not run in this session. Two fixes to the
-derivation came after r10 (a tie net chosen by name, and tie cells left out
-of a new cell's place), so the present commit builds a layout that differs
-from r10's in the place of the two new reset-synchronizer flops and a few
-routes. On that layout, built from an empty folder, partial sign-off runs
-passed lock, rebuilt (the committed views), frozen, crossings, equiv, slack
-(setup +0.498 ns, hold +0.053 ns) and record against r10's rows; DRC, LVS,
-power, IR, gatesim, coverage, mutants and faults were not run on it again.
+Release 1.2 is signed off by run r11, `make signoff` from an empty build
+folder on commit fd7d60a (runs/r11_release_1_2.rst): SIGNOFF PASS with 33
+checks, lock, goals (7 of 7) and the record against release 1.2's rows
+applying, and every own check and failure test passing (make exit 0). The
+figures below are r11's unless a row names another run. The recording run
+r10 (runs/r10_release_1_2.rst) wrote the record rows on a layout that
+differs in the places of two flops; r11's record check compared 17 figures
+with them.
 
 What changed in function, and why. RX_OVERFLOW, which the link's control
 reads, counted an overflowed codeword only with the next stored codeword's
@@ -50,14 +43,16 @@ and clk_sys counts its steps into RX_OVERFLOW; the descriptors no longer
 carry a count (181 flops fewer). The interface also gives the receive port's
 bound after a clk_sys reset (RC-8): 8 clk_sys plus 8 clk_rx cycles. A review
 of the change from the requirements, the interface and the change alone
-(doc/design_review.rst, RC-10 to RC-19) found one older fault: a clk_sys
+(doc/design_review.rst, RC-10 to RC-20) found one older fault: a clk_sys
 reset with clk_rx stopped left the buffer's clk_rx side as it was, so frames
 from before the reset could leave twice (RC-15). That side is now cleared by
-the clk_sys reset at once. The bench run `rx_overflow_loss` (41 cases, `make
-rx-overflow-loss`) failed on release 1.1 with 69 errors and case R7 of
+the clk_sys reset at once. The bench run `rx_overflow_loss` (`make rx-overflow-loss`, 41 cases
+then, 45 now) failed on release 1.1 with 69 errors and case R7 of
 `rx_ready_mid_codeword` failed on the change as first written; both pass on
 1.2. Release 1.1's count is planted as the fault `overflow_on_descriptor`, and
-a count cleared with the receive port as `count_reset_with_port`.
+a count cleared with the receive port as `count_reset_with_port`, and
+one that misses a codeword sent into the full FIFO after clk_rx returns
+within a loss's drain (RC-17) as `count_masked_in_loss`.
 
 How it reached the layout. The ECO is derived, not drawn: the patched sources
 are synthesized, flow/eco_derive.py compares every endpoint of release 1.1's
@@ -66,7 +61,7 @@ structure and on 4,096 random patterns), and flow/eco_derive.tcl copies the
 changed cones into release 1.1's routed database, bridges the scan chains
 round the removed flops, sweeps what they alone fed, places the new cells
 beside their fan-in with every other cell locked and routes only the touched
-nets. Against release 1.1 (run r10): 49 cells added (the derivation's 23 logic cells and 10 flops, and 16 buffers of the timing ECO; 47 on the present commit's layout), 580 removed (181 flops, the 392 cells that only they read, and 7 clock leaf buffers left without sinks), 2 resized, 0 moved; 49 nets added, 588 removed, 144 reconnected and 158 of release 1.1's routed again; the ten new flops on four clock leaves; die, rows and pins the same (`make ECO_NAME=rx_overflow eco-report`, which also compares with release 1.0; sign-off's frozen check holds placement, pins, pin order, outline, ports and clock trees, with the changed cells listed). The timing ECO, antenna, fill and
+nets. Against release 1.1 (run r11): 47 cells added (the derivation's 23 logic cells and 10 flops, and 14 buffers of the timing ECO), 580 removed (181 flops, the 392 cells that only they read, and 7 clock leaf buffers left without sinks), 2 resized, 0 moved; 47 nets added, 588 removed, 144 reconnected and 154 of release 1.1's routed again; the ten new flops on four clock leaves; die, rows and pins the same (`make ECO_NAME=rx_overflow eco-report`, which also compares with release 1.0; sign-off's frozen check holds placement, pins, pin order, outline, ports and clock trees, with the changed cells listed). The timing ECO, antenna, fill and
 GDS stages follow unchanged. The netlist that sign-off compares with is the
 synthesis of the patched sources, which its equivalence check proves equal
 to the final netlist; `make equiv-final` proves the final netlist equal to
@@ -100,30 +95,30 @@ rebuild to r09's digests; the rest of r09 was not run again.
 
 | target | specification | measured (release 1.2) | run | status |
 |---|---|---|---|---|
-| setup slack, every mode and corner, extracted, 5% OCV | 0 ns or more | +0.497 ns (func, ss_100C_1v60); shift +9.53 ns | r10 | met |
-| hold slack, every mode and corner | 0 ns or more | +0.056 ns (shift, ff_n40C_1v95); func +0.058 ns | r10 | met |
-| recovery and removal on every asynchronous reset pin | met at both corners | met in every mode and corner (sign-off slack) | r10 | met |
-| clock skew in each functional domain, SRAM pins included | 0.6 ns | clk_sys 0.31, clk_cfg 0.22, clk_tx 0.11, clk_rx 0.24 ns at ss, on the sign-off extraction (clk_rx's was 0.09 ns before seven of its leaves went) | check-clocks, present commit | met |
-| insertion delay | 3.5 ns; clk_cfg 4.0 ns from the clk_sys pin | clk_sys 3.416 ns, clk_cfg 3.497, clk_tx 1.714, clk_rx 2.004 ns at ss, on the sign-off extraction | check-clocks, present commit | met |
-| clock slew | 150 ps at the typical corner; 0.75 ns in the constraints | 130 ps | r10, clocks | met |
-| outline | 46% in a 2:1 rectangle, long side north; die 5.83 to 5.95 mm2 | core 3,400.32 x 1,700.00 um, die 5.889 mm2, 45.7% | r10, goals | met |
-| signals on met1 to met4, power on met4 and met5 | no other layer | signals met1 to met4; supply met5 straps, met4, met1 rails | r10, routing | met |
-| static IR drop | 3% per rail, 4 mW per SRAM | 0.20% (3.56 mV), fed at the strap ends (estimate) | r10 | met |
-| DRC, LVS, antennas, routing | clean | 0 DRC errors, LVS clean, 0 antenna nets, 0 router violations | r10 | met |
-| equivalence and RTL comparison of the final netlist | proved | equiv (with the synthesis of the patched sources) and rtl pass (scan_en held 0); `make equiv-final` proves the final netlist equal to release 1.2's RTL, exit 0, and fails on release 1.1's netlist | r10 | met |
-| layout against release 1.1 (the ECO) | only the change | 49 cells added, 580 removed, 2 resized, 0 moved; 158 nets of release 1.1 routed again; die, rows and pins the same | r10, frozen and eco-report | met |
-| bench runs | all pass | 18 of 18 on RTL; gatesim on the synthesized and final netlists; `rx_overflow_loss` (41 cases) passes | r10 | met |
-| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | r10 | met |
-| mutants | 85%, 70% in control | 28 of 30 (93.3%), 20 of 20 in control | r10 | met |
-| planted faults | each caught | 10 of 10, release 1.1's count and release 1.0's port among them | r10 | met |
-| carrier throughput | at least 1,200 Mb/s | 1,200 Mb/s (workload run) | r10 | met |
-| scan | eight chains, shift through every chain | 8 chains, 568 to 726 flops (chain 7 lost the descriptors' overflow flops); every chain shifts on the final netlist | scan-shift | met |
-| control outputs after reset, four states | none unknown | none, on RTL and the final netlist | reset-x | met |
-| stop-restart run | under 50,000 clk_sys cycles; passes on RTL and the final netlist | 25 stops per modem clock; ten seeds on release 1.2's RTL in 41,395 to 43,686 cycles; seed 2 passes on the final netlist; 43,150 in sign-off's bench | stop-restart, present commit | met |
-| hand-off views | views that a parent can read | slow, typical and fast models within 9 ps of the block's port slack in a parent design | check-handoff, present commit | met |
-| size | about 28,000 placed cells (the plan's size section); ceiling 72,000 | 18,458 synthesized, 309,511 um2 of cells | r10 | met |
-| power (workload run, typical corner) | no limit | 91.6 mW, 65.3 mW of it the SRAMs (estimate) | r10 | figure |
-| sign-off | SIGNOFF PASS | not reached: r10 is a recording run with the views then stale (31 passed, rebuilt failed); no whole run since | r10 | open |
+| setup slack, every mode and corner, extracted, 5% OCV | 0 ns or more | +0.498 ns (func, ss_100C_1v60); shift +9.54 ns | r11 | met |
+| hold slack, every mode and corner | 0 ns or more | +0.053 ns (shift, ff_n40C_1v95); func +0.054 ns | r11 | met |
+| recovery and removal on every asynchronous reset pin | met at both corners | met in every mode and corner (sign-off slack) | r11 | met |
+| clock skew in each functional domain, SRAM pins included | 0.6 ns | clk_sys 0.31, clk_cfg 0.22, clk_tx 0.11, clk_rx 0.24 ns at ss, on the sign-off extraction (clk_rx's was 0.09 ns before seven of its leaves went) | r11, check-clocks | met |
+| insertion delay | 3.5 ns; clk_cfg 4.0 ns from the clk_sys pin | clk_sys 3.416 ns, clk_cfg 3.497, clk_tx 1.714, clk_rx 2.004 ns at ss, on the sign-off extraction | r11, check-clocks | met |
+| clock slew | 150 ps at the typical corner; 0.75 ns in the constraints | 130 ps | r11, clocks | met |
+| outline | 46% in a 2:1 rectangle, long side north; die 5.83 to 5.95 mm2 | core 3,400.32 x 1,700.00 um, die 5.889 mm2, 45.7% | r11, goals | met |
+| signals on met1 to met4, power on met4 and met5 | no other layer | signals met1 to met4; supply met5 straps, met4, met1 rails | r11, routing | met |
+| static IR drop | 3% per rail, 4 mW per SRAM | 0.20% (3.56 mV), fed at the strap ends (estimate) | r11 | met |
+| DRC, LVS, antennas, routing | clean | 0 DRC errors, LVS clean, 0 antenna nets, 0 router violations | r11 | met |
+| equivalence and RTL comparison of the final netlist | proved | equiv (with the synthesis of the patched sources) and rtl pass (scan_en held 0); `make equiv-final` proves the final netlist equal to release 1.2's RTL, exit 0, and fails on release 1.1's netlist | r11 | met |
+| layout against release 1.1 (the ECO) | only the change | 47 cells added, 580 removed, 2 resized, 0 moved; 154 nets of release 1.1 routed again; die, rows and pins the same | r11, frozen and eco-report | met |
+| bench runs | all pass | 18 of 18 on RTL; gatesim on the synthesized and final netlists; `rx_overflow_loss` (45 cases) passes | r11 | met |
+| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | r11 | met |
+| mutants | 85%, 70% in control | 28 of 30 (93.3%), 20 of 20 in control | r11 | met |
+| planted faults | each caught | 11 of 11, release 1.1's count and release 1.0's port among them | r11 | met |
+| carrier throughput | at least 1,200 Mb/s | 1,200 Mb/s (workload run) | r11 | met |
+| scan | eight chains, shift through every chain | 8 chains, 568 to 726 flops (chain 7 lost the descriptors' overflow flops); every chain shifts on the final netlist | r11, scan-shift | met |
+| control outputs after reset, four states | none unknown | none, on RTL and the final netlist | r11, reset-x | met |
+| stop-restart run | under 50,000 clk_sys cycles; passes on RTL and the final netlist | 25 stops per modem clock; ten seeds on release 1.2's RTL in 41,395 to 43,686 cycles; seed 2 passes on the final netlist; 43,150 in sign-off's bench | r11, stop-restart | met |
+| hand-off views | views that a parent can read | slow, typical and fast models within 9 ps of the block's port slack in a parent design | r11, check-handoff | met |
+| size | about 28,000 placed cells (the plan's size section); ceiling 72,000 | 18,458 synthesized, 26,262 placed, 309,508 um2 of cells | r11 | met |
+| power (workload run, typical corner) | no limit | 91.6 mW, 65.3 mW of it the SRAMs (estimate) | r11 | figure |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 33 checks, levels not applicable | r11 | met |
 
 Slack, power and IR-drop figures rest on the typical-only SRAM model and are
 estimates.
@@ -160,7 +155,12 @@ signoff/pending holds no row. These weaknesses are known and listed:
   3.5 ns. Trials on the same RTL moved it between 3.37 and 4.43 ns with the
   shape of the tree (runs r05d and r07), so a new layout can use up the
   margin; the ECOs changed only the tree's loads (release 1.2 took 19 clk_sys sinks away).
-- Mutants: 28 of 30 and 20 of 20 in control logic (run r10): the Gray copy's clear at release, stuck at 0 (frm_tx_buffer; tb/README.rst gives the argument), and the packet buffer's read enable stuck at 1 as the condition of its bank register, which no test answers yet. The run `rx_overflow_loss` is not one of the sign-off
+- Mutants: 28 of 30 and 20 of 20 in control logic (run r11). The two
+  survivors are the Gray copy's clear at release, stuck at 0 (frm_tx_buffer),
+  and the packet buffer's read enable stuck at 1 as the condition of its bank
+  register. tb/README.rst argues for each that no sequence at the ports within
+  the specification shows it, so no test answers them; neither argument is
+  proved by a tool. The run `rx_overflow_loss` is not one of the sign-off
   bench's twelve runs (its limit), so coverage and mutants do not count it;
   the count's logic is exercised in the sign-off runs only by `stalls` and
   `rx_ready_mid_codeword`.
@@ -168,9 +168,10 @@ signoff/pending holds no row. These weaknesses are known and listed:
   the interface's rates, because delineation outruns the port at any legal
   rate, and place an event only near, not on, the first lost word. The
   snapshot lands 9 to 13 clk_sys cycles after that word, so a count a few
-  cycles late passes. No case sends a codeword into the full FIFO between a
-  clk_rx return and the end of the loss reset (RC-17), and the 32-bit wrap
-  of RX_OVERFLOW is not reached (RC-13). A static hazard in the synthesized
+  cycles late passes. The drain cases (RC-17) return clk_rx at 50 MHz only
+  and send one or two codewords; how many of a longer run sent during the
+  drain are counted (RC-20, about every other one in a probe run) is not
+  checked. The 32-bit wrap of RX_OVERFLOW is not reached (RC-13). A static hazard in the synthesized
   enable of the two-bit count at an rx_rst_n edge is not excluded (RC-19).
 - R7's SOFT_RESET_SYS cases always include a declared loss, and the bench
   reads the port's ready time there from the loss rules; no case has
@@ -230,10 +231,11 @@ nothing, legal macros, every supply connected), equivalence of the placed
 netlist with the RTL, `signoff run --early` on the placed DEF, and the
 floorplan, scan and supply-layer check together with its tests on damaged
 layouts. CI does not build the released layout. On a clean clone of commit
-b964827 with an empty HOME, the sign-off part took 44 minutes beside the
-recording run r10 (bench, coverage and mutants pass; the three builds of the
-bench take most of it) and the flow part 2 minutes, over the 20 minutes that
-CI aims at and over 40 minutes under that load.
+fd7d60a with an empty HOME, `.ci/run` passed in 7 minutes 15 seconds beside
+the DRC step of run r11 (bench 122 s, coverage 127 s, mutants 300 s, the flow
+part 2 minutes). Before commit 2803780 every bench run was called from one
+initial block, the simulator's build of the bench took 21 minutes, and CI
+took 52 minutes.
 
 The whole flow and sign-off run outside CI with `make signoff`. It builds
 release 1.0's routed layout (`make base`), then each ECO's level in turn
