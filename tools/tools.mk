@@ -13,6 +13,8 @@ PNR = $(PNR_TOOL) -exit -no_splash
 # equivalence of a layout netlist with the RTL, in functional mode:
 # EQUIV_CHECK NETLIST FILE_LIST STAGES_DIR FOLDER
 EQUIV_CHECK = python3 tools/equiv_check.py
+# the lines of its log that give the verdict
+EQUIV_VERDICT = Verdict|eqcheck exit
 
 # simulation in four states, failing on $error: $(call SIMULATE,TOP,FILES,INCLUDE_DIRS)
 SIM_TOOL = poppy
