@@ -58,7 +58,7 @@ equiv-final: $(FINAL_DIR)/$(DESIGN_NAME).gds $(FLOW_DIR)/synth/$(DESIGN_NAME).v
 	@mkdir -p $(LOG_DIR)
 	@$(EQUIV_CHECK) $(FINAL_DIR)/$(DESIGN_NAME).v $(FLOW_DIR)/synth/files.txt $(FLOW_DIR)/synth/stages $(FLOW_DIR)/equiv_final \
 	  > $(LOG_DIR)/equiv_final.log 2>&1 || { tail -30 $(LOG_DIR)/equiv_final.log; exit 1; }
-	@grep -E 'Verdict|eqcheck exit' $(LOG_DIR)/equiv_final.log
+	@grep -E '$(EQUIV_VERDICT)' $(LOG_DIR)/equiv_final.log
 
 test-equiv-final: $(ECO_BEFORE_SYNTH) $(FLOW_DIR)/synth/$(DESIGN_NAME).v
 	@mkdir -p $(LOG_DIR)

@@ -61,7 +61,7 @@ eco-derive-equiv: $(DERIVE_OUT_ODB)
 	$(call eco_derive_netlist,$(DERIVE_OUT_ODB),$(ECO_DERIVE_DIR)/derived.v)
 	@$(EQUIV_CHECK) $(ECO_DERIVE_DIR)/derived.v $(dir $(DERIVE_NEW_SYNTH))files.txt $(dir $(DERIVE_NEW_SYNTH))stages \
 	  $(ECO_DERIVE_DIR)/equiv > $(ECO_DERIVE_DIR)/equiv.log 2>&1 || { tail -30 $(ECO_DERIVE_DIR)/equiv.log; exit 1; }
-	@grep -E 'Verdict|exit' $(ECO_DERIVE_DIR)/equiv.log
+	@grep -E '$(EQUIV_VERDICT)' $(ECO_DERIVE_DIR)/equiv.log
 
 # Each damaged copy of the new netlist must be refused by the derivation,
 # and a damaged change by the layout script, each with its message.

@@ -74,7 +74,7 @@ From the same make (log excerpts)::
    reset/gates: RESET X PASS
    stop-restart seed 2: 41395 clk_sys cycles, under 50000
    bench/stop_restart_gates: BENCH PASS
-   eqcheck verdict of equiv-final: EQUIVALENT (exit 0)
+   equiv-final: EQUIVALENT (exit 0)
    bench/rx_overflow_loss: BENCH PASS
    eco compare: instances 70675 -> 322595: 47 added, 252453 fill, decap and tap added,
      580 removed, 2 resized, 0 moved
