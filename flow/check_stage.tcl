@@ -9,7 +9,7 @@ if {[info exists ::env(CHECK_DAMAGE)] && $::env(CHECK_DAMAGE) ne ""} {
   source $::env(CHECK_DAMAGE)
 }
 source flow/libraries.tcl
-read_sdc constraints/eyrie_frm_$mode.sdc
+read_sdc $::env(CONSTRAINTS_DIR)/eyrie_frm_$mode.sdc
 
 # constraints
 # Any input without a delay, output without a delay, unclocked register or

@@ -8,7 +8,7 @@ set ::env(TIMING_CORNERS) {slow fast}
 source flow/libraries.tcl
 # The port budgets follow the mean arrival of the built trees.
 set ::clock_tree_built 1
-read_sdc constraints/eyrie_frm_$mode.sdc
+read_sdc $::env(CONSTRAINTS_DIR)/eyrie_frm_$mode.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
 set_placement_padding -masters $::env(TIE_CELL) -left $::env(TIE_PADDING) -right $::env(TIE_PADDING)

@@ -8,7 +8,7 @@ read_db $flow_dir/10_grt.odb
 set ::env(TIMING_CORNERS) {slow fast}
 source flow/libraries.tcl
 set ::clock_tree_built 1
-read_sdc constraints/eyrie_frm_func.sdc
+read_sdc $::env(CONSTRAINTS_DIR)/eyrie_frm_func.sdc
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
 
 detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \

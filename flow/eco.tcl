@@ -36,7 +36,7 @@ switch $step {
   repair { set layout [expr {[file exists $edited] ? $edited : $::env(ECO_IN)}] }
   verify { set layout $::env(ECO_OUT) }
 }
-set sdc constraints/eyrie_frm_$mode.sdc
+set sdc $::env(CONSTRAINTS_DIR)/eyrie_frm_$mode.sdc
 set rules $::env(ECO_RC_RULES_[string toupper $corner])
 foreach file [list $layout $sdc $rules] {
   if {![file readable $file]} {

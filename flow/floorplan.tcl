@@ -8,7 +8,7 @@ read_lef $::env(SRAM_LEF)
 source flow/libraries.tcl
 read_verilog $flow_dir/synth/$::env(DESIGN_NAME).v
 link_design $::env(DESIGN_NAME)
-read_sdc constraints/eyrie_frm_func.sdc
+read_sdc $::env(CONSTRAINTS_DIR)/eyrie_frm_func.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 
 set db [ord::get_db]

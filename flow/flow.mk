@@ -7,9 +7,13 @@ DESIGN_JSON ?= design.json
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SRAM_VIEWS = $(FLOW_DIR)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
   $(FLOW_DIR)/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
-FUNC_SDC = constraints/eyrie_frm_func.sdc
-SHIFT_SDC = constraints/eyrie_frm_shift.sdc
-SDC_FILES = $(FUNC_SDC) $(SHIFT_SDC) constraints/eyrie_frm_boundary.sdc
+# The constraints' folder: a speed grade's files may source the frozen ones,
+# which count among its inputs too.
+export CONSTRAINTS_DIR ?= constraints
+FUNC_SDC = $(CONSTRAINTS_DIR)/eyrie_frm_func.sdc
+SHIFT_SDC = $(CONSTRAINTS_DIR)/eyrie_frm_shift.sdc
+SDC_FILES = $(sort $(FUNC_SDC) $(SHIFT_SDC) $(CONSTRAINTS_DIR)/eyrie_frm_boundary.sdc \
+  constraints/eyrie_frm_func.sdc constraints/eyrie_frm_shift.sdc constraints/eyrie_frm_boundary.sdc)
 
 # A stage is redone when the content of a script, setting or source that it
 # reads changes, not its date: each such file has a stamp holding its hash,

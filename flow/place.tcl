@@ -4,7 +4,7 @@ set flow_dir $::env(FLOW_DIR)
 
 read_db $flow_dir/4_scan.odb
 source flow/libraries.tcl
-read_sdc constraints/eyrie_frm_func.sdc
+read_sdc $::env(CONSTRAINTS_DIR)/eyrie_frm_func.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 

@@ -7,7 +7,7 @@ file mkdir $report_dir
 
 read_db $flow_dir/7_dpl.odb
 source flow/libraries.tcl
-read_sdc constraints/eyrie_frm_$mode.sdc
+read_sdc $::env(CONSTRAINTS_DIR)/eyrie_frm_$mode.sdc
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Clock nets get their trees later, so their single wide nets stay out of

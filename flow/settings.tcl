@@ -4,6 +4,11 @@ set ::env(DESIGN_NAME) eyrie_frm
 if {![info exists ::env(FLOW_DIR)]} {
   set ::env(FLOW_DIR) build/flow
 }
+# The constraints of a mode are CONSTRAINTS_DIR/eyrie_frm_MODE.sdc; a speed
+# grade (release 3.0: speed/constraints) has a folder of its own.
+if {![info exists ::env(CONSTRAINTS_DIR)]} {
+  set ::env(CONSTRAINTS_DIR) constraints
+}
 # Released results are built on 8 threads; trial runs beside others may pin
 # fewer.
 if {![info exists ::env(NUM_CORES)]} {
@@ -127,11 +132,11 @@ set ::env(SC_GDS) $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_f
 set ::env(SRAM_GDS) $::env(SRAM_KIT_DIR)/gds/$::env(SRAM_CELL).gds
 set ::env(KLAYOUT_TECH) $::env(PLATFORM_DIR)/sky130hd.lyt
 
-# options that only the router takes
-source tools/router_options.tcl
-
 # A release with a layout of its own (release 2.0: lp/settings.tcl) gives its
 # settings on top of these.
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
   source $::env(FLOW_SETTINGS)
 }
+
+# options that only the router takes, from the settings above
+source tools/router_options.tcl

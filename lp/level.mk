@@ -1,5 +1,6 @@
 # Release 2.0's own stages and checks, in the make that has the level's
-# variables
+# variables; release 3.0, the 91 MHz grade, runs them in its own level too
+# (SIGNOFF_CONFIG and LEVEL_LIMITS name its configuration and limits)
 
 .PHONY: lp-level
 lp-level: $(FINAL_DIR)/$(DESIGN_NAME).gds
@@ -30,7 +31,7 @@ test-sram-gate-check: $(CHECK_LAYOUT) lp/check_sram_gates.tcl $(SRAM_GATE_DAMAGE
 	$(call damaged_session,lp/check_sram_gates.tcl,$(SRAM_GATE_DAMAGE),$(CHECK_LOG_DIR)/check_sram_gates_damage.log,sram gate check)
 
 # power by group from the sign-off run, which must add up to its figure
-POWER_RUN = build/signoff/$(DESIGN_NAME)_lp
+POWER_RUN = build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 POWER_DAMAGE_DIR = $(FLOW_DIR)/reports/power_damage
 .PHONY: power-breakdown test-power-breakdown
 power-breakdown: $(FINAL_DIR)/$(DESIGN_NAME).v scripts/power_breakdown.py
@@ -60,11 +61,12 @@ IR_RUN = $(POWER_RUN)
 IR_DIR = $(FLOW_DIR)/reports/ir_measured
 IR_LOG = $(IR_DIR)/ir_measured.log
 IR_DAMAGE = tests/cases/ir_damage.tcl
-IR_CONFIG_FILES = $(LP_CONFIG) signoff/$(DESIGN_NAME).shared.toml signoff/$(DESIGN_NAME).limits.toml
+LEVEL_LIMITS ?= signoff/$(DESIGN_NAME).limits.toml
+IR_CONFIG_FILES = $(SIGNOFF_CONFIG) signoff/$(DESIGN_NAME).shared.toml $(LEVEL_LIMITS)
 .PHONY: ir-measured test-ir-measured
 ir-measured test-ir-measured: export IR_RUN := $(IR_RUN)
 ir-measured test-ir-measured: export IR_DIR := $(IR_DIR)
-ir-measured test-ir-measured: export IR_CONFIG := $(LP_CONFIG)
+ir-measured test-ir-measured: export IR_CONFIG := $(SIGNOFF_CONFIG)
 ir-measured: $(CHECK_LAYOUT) scripts/ir_measured.tcl $(IR_CONFIG_FILES)
 	@mkdir -p $(IR_DIR)
 	@$(CHECK_ENV) $(PNR) scripts/ir_measured.tcl > $(IR_LOG) 2>&1 \

@@ -21,7 +21,7 @@ if {$mode ni {func shift}} {
   error "mode $mode is neither func nor shift"
 }
 set cell_lib $::env([string toupper $corner]_LIB_FILES)
-foreach file [list $layout $cell_lib $::env(SRAM_LIB) constraints/eyrie_frm_$mode.sdc] {
+foreach file [list $layout $cell_lib $::env(SRAM_LIB) $::env(CONSTRAINTS_DIR)/eyrie_frm_$mode.sdc] {
   if {![file readable $file]} {
     error "$file is missing"
   }
@@ -116,7 +116,7 @@ if {$routed} {
 
 # constraints with propagated clocks
 set ::clock_tree_built 1
-read_sdc constraints/eyrie_frm_$mode.sdc
+read_sdc $::env(CONSTRAINTS_DIR)/eyrie_frm_$mode.sdc
 
 # clocks
 # Each clock of the mode must be there and propagated, or its figures would

@@ -212,7 +212,7 @@ read_liberty $sram_lib
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_thread_count 4
 # The port drive and loads count into the power of the cells at the ports.
-source [readable constraints/eyrie_frm_boundary.sdc]
+source [readable $::env(CONSTRAINTS_DIR)/eyrie_frm_boundary.sdc]
 if {[catch {read_spef $spef} message]} {
   error "$spef cannot be read: $message"
 }

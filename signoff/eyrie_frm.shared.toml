@@ -97,14 +97,6 @@ sources.VSS = [
   ["met5", 1.0, 1633.28], ["met5", 3419.56, 1633.28], ["met5", 1.0, 1671.68], ["met5", 3419.56, 1671.68],
   ["met5", 1.0, 1710.08], ["met5", 3419.56, 1710.08]
 ]
-[[mode]]
-name = "func"
-sdc = ["constraints/eyrie_frm_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/eyrie_frm_shift.sdc"]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -2,6 +2,15 @@ include = ["signoff/eyrie_frm.limits.toml", "signoff/eyrie_frm.shared.toml"]
 design = "design.json"
 patience = 3
 
+# the modes and their constraints (the 91 MHz grade has its own)
+[[mode]]
+name = "func"
+sdc = ["constraints/eyrie_frm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eyrie_frm_shift.sdc"]
+
 # Release 1.0, the frozen design. The hand-off views in views/ belong to the
 # latest release, so they are named in its configuration and not here.
 [files]

@@ -2,6 +2,15 @@ include = ["signoff/eyrie_frm.limits.toml", "signoff/eyrie_frm.shared.toml"]
 design = "build/lp/design.json"
 patience = 3
 
+# the modes and their constraints (the 91 MHz grade has its own)
+[[mode]]
+name = "func"
+sdc = ["constraints/eyrie_frm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eyrie_frm_shift.sdc"]
+
 # the layout's folder; a trial layout beside it is signed off with
 # -D layout=FOLDER
 [vars]

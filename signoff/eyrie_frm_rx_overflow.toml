@@ -2,6 +2,15 @@ include = ["signoff/eyrie_frm.limits.toml", "signoff/eyrie_frm.shared.toml"]
 design = "build/eco/rx_overflow/design.json"
 patience = 3
 
+# the modes and their constraints (the 91 MHz grade has its own)
+[[mode]]
+name = "func"
+sdc = ["constraints/eyrie_frm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eyrie_frm_shift.sdc"]
+
 # Release 1.2: release 1.1's routed layout with the receive overflow ECO
 # (eco/rx_overflow), derived from synthesis of the patched sources. Its
 # netlist is the synthesis of the patched sources, whose registers the

@@ -2,6 +2,15 @@ include = ["signoff/eyrie_frm.limits.toml", "signoff/eyrie_frm.shared.toml"]
 design = "build/eco/rx_start/design.json"
 patience = 3
 
+# the modes and their constraints (the 91 MHz grade has its own)
+[[mode]]
+name = "func"
+sdc = ["constraints/eyrie_frm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eyrie_frm_shift.sdc"]
+
 # Release 1.1: release 1.0's routed layout with the receive-start ECO
 # (eco/rx_start). Its sources are the copy that make eco-sources-rx_start
 # patches, and its netlist is release 1.0's synthesized netlist with the same

@@ -18,7 +18,7 @@ set spef [file rootname $::env(ECO_OUT)].spef
 write_spef $spef
 read_spef $spef
 set ::clock_tree_built 1
-read_sdc constraints/eyrie_frm_func.sdc
+read_sdc $::env(CONSTRAINTS_DIR)/eyrie_frm_func.sdc
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
