@@ -28,6 +28,10 @@ include eco/eco.mk
 # release 2.0, a new layout of release 1.2's function with gated SRAM clocks
 include lp/lp.mk
 
+# release 3.0, the 91 MHz speed grade: release 2.0's function in a new
+# layout at clk_sys 11.0 ns
+include speed/speed.mk
+
 # own checks on the layout and its netlist
 include scripts/checks.mk
 include scripts/sim.mk

@@ -157,7 +157,11 @@ stop-restart-gates:
 # lost word, whatever follows. It stays out of design.json, whose bench takes
 # twelve runs at most, and runs on release 1.2's sources (lp-rx-overflow-loss
 # on release 2.0's).
-RX_OVERFLOW_LOSS_ARGS = +test=rx_overflow_loss +seed=13
+# A speed grade's design description gives every bench run its clk_sys
+# period, and this run takes it too.
+BENCH_PERIOD_ARGS := $(shell python3 -c 'import json; print(" ".join(sorted({a for run in \
+  json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"] for a in run.split() if a.startswith("+period_ns=")})))')
+RX_OVERFLOW_LOSS_ARGS = +test=rx_overflow_loss +seed=13 $(BENCH_PERIOD_ARGS)
 ifneq ($(ECO_NAME)$(LP_LEVEL),)
 rx-overflow-loss:
 	$(call sim_run,bench/rx_overflow_loss,$(BENCH_TOP),$(SIM_RTL_FILES) $(BENCH_FILES),$(BENCH_INCLUDE),$(RX_OVERFLOW_LOSS_ARGS))

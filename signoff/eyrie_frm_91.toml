@@ -1,0 +1,177 @@
+include = ["signoff/eyrie_frm_91.limits.toml", "signoff/eyrie_frm.shared.toml"]
+design = "build/speed/design.json"
+patience = 3
+
+# the grade's modes: func with clk_sys at 11.0 ns and every set_max_delay
+# from that period, shift as in every release (scan_clk stays at 40 ns)
+[[mode]]
+name = "func"
+sdc = ["speed/constraints/eyrie_frm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["speed/constraints/eyrie_frm_shift.sdc"]
+
+# the layout's folder; a trial layout beside it is signed off with
+# -D layout=FOLDER
+[vars]
+layout = "build/speed/flow"
+
+# Release 3.0, the 91 MHz speed grade: release 2.0's function and SRAM clock
+# gates with clk_sys at 11.0 ns, in a new layout of its own. Its design
+# description runs every bench run with +period_ns=11.
+[files]
+synth = "$layout/synth/eyrie_frm.v"
+def = "$layout/final/eyrie_frm.def"
+gds = "$layout/final/eyrie_frm.gds"
+
+# the grade's own goals: release 2.0's clock trees, registers and logic
+# (25.10 mW in run r16) scaled by 12/11 and by 1.05 for upsizing, 28.75 mW,
+# plus the 32.0 mW that sign-off adds for the SRAMs and their own 6.05 mW
+[[goal]]
+figure = "power_mw"
+max = 66.8
+
+[[goal]]
+figure = "bench_stop_restart_cycles"
+max = 50000
+
+# crossings of the receive descriptors and the overflow count
+[[crossing]]
+scheme = "other"
+from = ["u_rx.u_rx_buffer.desc_length_mem"]
+to = ["scan_out"]
+reason = "chain 7 of release 2.0's layout ends on a receive descriptor flop of clk_rx; scan_out is read by the tester in mode shift alone and is not used in the application"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx.u_rx_buffer.desc_length_mem", "u_rx.u_rx_buffer.desc_bad_mem"]
+reason = "receive descriptors, written before the descriptor write pointer announces them and read on clk_sys only once that pointer has passed its synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx.u_rx_port.overflow_gray_q"]
+reason = "the receive overflow count, a two-bit Gray count that steps at most once a clk_rx cycle, slower than clk_sys samples it (assertion in the receive buffer)"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clkrst.u_sys_reset.chain_q"]
+modes = ["func"]
+reason = "the clk_sys reset enters clk_rx only through its own reset synchronizer, u_sys_rx_reset, which clears the receive overflow count"
+
+# what the bench's own checks catch
+[[fault]]
+name = "held_length_as_flush"
+patch = "tests/cases/fault_held_length_as_flush.patch"
+build = "make speed-sources"
+fails = "bench"
+
+[[fault]]
+name = "short_loss_reset"
+patch = "tests/cases/fault_short_loss_reset.patch"
+build = "make speed-sources"
+fails = "bench"
+
+[[fault]]
+name = "drain_ignores_delineation"
+patch = "tests/cases/fault_drain_ignores_delineation.patch"
+build = "make speed-sources"
+fails = "bench"
+
+# review findings that the bench covers, each planted in the RTL
+[[fault]]
+name = "one_sided_reset"
+patch = "tests/cases/fault_one_sided_reset.patch"
+build = "make speed-sources"
+fails = "bench"
+
+[[fault]]
+name = "gray_jump"
+patch = "tests/cases/fault_gray_jump.patch"
+build = "make speed-sources"
+fails = "bench"
+
+[[fault]]
+name = "no_idle_fill"
+patch = "tests/cases/fault_no_idle_fill.patch"
+build = "make speed-sources"
+fails = "bench"
+
+[[fault]]
+name = "uncounted_cut_frame"
+patch = "tests/cases/fault_uncounted_cut_frame.patch"
+build = "make speed-sources"
+fails = "bench"
+
+[[fault]]
+name = "rx_tail_stored"
+patch = "eco/rx_start/faults/rx_tail_stored.patch"
+build = "make speed-sources"
+fails = "bench"
+# hand-off views, rebuilt from the final layout by make handoff
+[[rebuilt]]
+committed = "views/eyrie_frm_slow.lib"
+built = "build/speed/flow/handoff/eyrie_frm_slow.lib"
+
+[[rebuilt]]
+committed = "views/eyrie_frm_typical.lib"
+built = "build/speed/flow/handoff/eyrie_frm_typical.lib"
+
+[[rebuilt]]
+committed = "views/eyrie_frm_fast.lib"
+built = "build/speed/flow/handoff/eyrie_frm_fast.lib"
+
+[[rebuilt]]
+committed = "views/eyrie_frm.lef"
+built = "build/speed/flow/handoff/eyrie_frm.lef"
+
+
+# release 1.2's own faults, caught by the run rx_overflow_loss: release
+# 1.1's count, planted by withdrawing the RTL patch, and the count cleared
+# with the receive port
+[[fault]]
+name = "overflow_on_descriptor"
+build = "rm eco/rx_overflow/rtl.patch && make speed-sources"
+command = "make speed-rx-overflow-loss"
+says = "RX_OVERFLOW grew by 0"
+
+[[fault]]
+name = "count_reset_with_port"
+patch = "eco/rx_overflow/faults/count_reset_with_port.patch"
+build = "make speed-sources"
+command = "make speed-rx-overflow-loss"
+says = "RX_OVERFLOW grew by"
+
+# the overflow pulses dropped while a clk_rx loss is pending, which only the
+# drain cases see
+[[fault]]
+name = "count_masked_in_loss"
+patch = "eco/rx_overflow/faults/count_masked_in_loss.patch"
+build = "make speed-sources"
+command = "make speed-rx-overflow-loss"
+says = "back during the loss drain, 1 discard 0 cycles after the return, after the discard: RX_OVERFLOW grew by 0"
+
+# release 2.0's own faults, each a change of lp/rtl.patch that the bench
+# catches (a gate stuck open costs power and not function, so only the power
+# goal sees it)
+# the read capture clocked by the gated read clock (review finding DR-15)
+[[fault]]
+name = "capture_behind_gate"
+patch = "lp/faults/capture_behind_gate.patch"
+build = "make speed-sources"
+fails = "bench"
+
+# each read gate opened by a registered copy of its select, one cycle late
+[[fault]]
+name = "gate_enable_late"
+patch = "lp/faults/gate_enable_late.patch"
+build = "make speed-sources"
+fails = "bench"
+
+# the transmit hi macro's read gate opened by fetch_lo, its csb still on
+# fetch_hi (review finding DR-14)
+[[fault]]
+name = "lo_enable_on_hi"
+patch = "lp/faults/lo_enable_on_hi.patch"
+build = "make speed-sources"
+fails = "bench"
