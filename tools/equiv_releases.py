@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Prove release 2.0's RTL equal to release 1.2's with eqcheck, unit by unit.
+"""Prove a release's RTL equal to an earlier one's with eqcheck, unit by unit
+(release 2.0 against 1.2, release 3.0 against 2.0).
 
 usage: equiv_releases.py OLD_DESIGN NEW_DESIGN FOLDER [UNIT..]
 
@@ -29,6 +30,10 @@ UNITS = {
     "frm_rx_buffer": ["clk_rx", "clk_sys"],
     "frm_pkt_buffer": ["clk_sys"],
     "eyrie_frm": ["clk_sys", "clk_tx", "clk_rx", "scan_clk"],
+    # units that release 3.0 restructures for the 91 MHz grade
+    "frm_regs": ["clk_cfg", "clk_sys"],
+    "frm_rx_reasm": ["clk_sys"],
+    "frm_rx_egress": ["clk_sys"],
 }
 DEFAULT_UNITS = ["frm_sram", "frm_tx_buffer", "frm_rx_buffer", "frm_pkt_buffer"]
 
@@ -105,7 +110,7 @@ def reference(top, files, library, target, threads):
                 if line.split()[:1] in (["x"], ["undriven"], ["full_case"], ["parallel_case"])}
 
 
-def prove(work, golden, candidate, top, library, stages, clocks, threads, golden_x):
+def prove(work, golden, candidate, top, library, stages, clocks, threads, golden_x, constants):
     inputs = os.path.join(work, "in")
     os.makedirs(inputs)
     for source, target in ((golden, "golden.v"), (golden + ".boxes", "golden.v.boxes"),
@@ -126,7 +131,7 @@ def prove(work, golden, candidate, top, library, stages, clocks, threads, golden
             "coarse_cells: true\n"
             f"clock: [{', '.join(repr(clock) for clock in clocks)}]\n"
             "control_rule: off\n"
-            "constants: {scan_en: 0}\n"
+            f"constants: {{{constants}}}\n"
             "hints: ['in/stages']\n"
             f"threads: {threads}\n"
             "budget_wall_s: 1800\n"
@@ -185,8 +190,10 @@ def check_unit(top, old_files, new_files, folder, values):
     # The tool takes only a netlist as the candidate, so release 2.0's
     # netlist is proved against its own RTL and then against release 1.2's.
     for name, golden in (("new_rtl", "new.v"), ("old_rtl", "old.v")):
+        # scan_en is held off where the unit has it
+        constants = "scan_en: 0" if "scan_en" in new_ports else ""
         code = prove(os.path.join(folder, name), os.path.join(folder, golden), candidate, unit,
-                     library, stages, UNITS[top], threads, golden_x)
+                     library, stages, UNITS[top], threads, golden_x, constants)
         if code != 0:
             return code
     return 0
