@@ -22,19 +22,25 @@ ifdef LP_LEVEL
 include lp/level.mk
 endif
 
+# release 3.0's own stages, in a make with its level's variables
+ifdef SPEED_LEVEL
+include speed/level.mk
+endif
+
 # functional ECOs on release 1.0's layout, one level each
 include eco/eco.mk
 
 # release 2.0, a new layout of release 1.2's function with gated SRAM clocks
 include lp/lp.mk
 
-# release 3.0, the 91 MHz speed grade: release 2.0's function in a new
-# layout at clk_sys 11.0 ns
-include speed/speed.mk
 
 # own checks on the layout and its netlist
 include scripts/checks.mk
 include scripts/sim.mk
+
+# release 3.0, the 91 MHz speed grade: release 2.0's function in a new
+# layout at clk_sys 11.0 ns
+include speed/speed.mk
 
 SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
 SIGNOFF_JOBS ?= 8

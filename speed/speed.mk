@@ -9,7 +9,7 @@
 # runs the release's own stages.
 
 SPEED_PERIOD = 11.0
-SPEED_PATCHES = $(LP_PATCHES)
+SPEED_PATCHES = $(LP_PATCHES) speed/rtl.patch
 SPEED_DIR = build/speed
 SPEED_CONFIG = signoff/$(DESIGN_NAME)_91.toml
 speed_level = FLOW_DIR=$(SPEED_DIR)/flow DESIGN_JSON=$(SPEED_DIR)/design.json SRC_DIR=$(SPEED_DIR)/src \
@@ -58,3 +58,63 @@ lp-digest: lp-flow
 
 rebuild-2.0: lp-digest
 	signoff run $(LP_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/rebuild_2_0
+
+# How close the bench's clk_sys-cycle bounds come at the grade's period: every
+# run of the design description, the ten stop-restart seeds and
+# rx_overflow_loss, each on the locked bench with the monitor beside it
+# (speed/checks/grade_monitor.sv), summed up by speed/margins.py.
+MARGIN_RUNS = $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") for run in \
+  json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' 2>/dev/null)
+MARGIN_EXTRA = $(foreach seed,$(STOP_RESTART_SEEDS),+test=stop_restart,+seed=$(seed),$(BENCH_PERIOD_ARGS)) \
+  +test=rx_overflow_loss,+seed=13,$(BENCH_PERIOD_ARGS)
+MARGIN_DIR = $(SIM_DIR)/margins
+.PHONY: grade-margins speed-margins
+grade-margins: $(addprefix margin-run-,$(sort $(MARGIN_RUNS) $(MARGIN_EXTRA)))
+	@python3 speed/margins.py $(MARGIN_DIR)/*.log
+
+margin-run-%:
+	$(call sim_run,margins/$(subst =,_,$(subst +,,$*)),grade_monitor_top,$(SIM_RTL_FILES) $(BENCH_FILES) speed/checks/grade_monitor.sv,$(BENCH_INCLUDE),$(subst $(comma), ,$*))
+
+comma := ,
+speed-margins: speed-sources
+	$(MAKE) --no-print-directory $(speed_level) grade-margins
+
+# The summary must fail on a stop-restart run over its bound that gives no
+# tx_loss figure (tests/cases/margins_damage.log).
+MARGINS_DAMAGE = tests/cases/margins_damage.log
+.PHONY: test-grade-margins
+test-grade-margins: speed/margins.py $(MARGINS_DAMAGE)
+	@mkdir -p $(SIM_DIR)/margins_damage
+	@cp $(MARGINS_DAMAGE) $(SIM_DIR)/margins_damage/test_stop_restart,seed_2,period_ns_11.log
+	@if python3 speed/margins.py $(SIM_DIR)/margins_damage/*.log > $(SIM_DIR)/margins_damage/summary.txt; then \
+	  echo "grade margins passed $(MARGINS_DAMAGE)"; exit 1; fi
+	@grep -q 'margins: stop_restart_total 52100 over its bound 50000' $(SIM_DIR)/margins_damage/summary.txt \
+	  && grep -q 'margins: no run gives stall_tx_loss' $(SIM_DIR)/margins_damage/summary.txt \
+	  || { cat $(SIM_DIR)/margins_damage/summary.txt; exit 1; }
+	@echo "grade margins: fails on $(MARGINS_DAMAGE) as expected"
+
+# Release 3.0's RTL against release 2.0's, unit by unit, for the three units
+# that its patch restructures; its test damages the counters' carry.
+SPEED_EQUIV_UNITS = frm_regs frm_rx_reasm frm_rx_egress
+SPEED_EQUIV_DIR = $(SPEED_DIR)/equiv_releases
+SPEED_EQUIV_DAMAGE = tests/cases/speed_equiv_damage.sed
+.PHONY: speed-equiv-releases test-speed-equiv-releases
+speed-equiv-releases: speed-sources lp-sources
+	@rm -rf $(SPEED_EQUIV_DIR)/units && mkdir -p $(SPEED_DIR)/logs
+	@NUM_CORES=4 $(EQUIV_RELEASES) $(LP_DIR)/design.json $(SPEED_DIR)/design.json $(SPEED_EQUIV_DIR)/units \
+	  $(SPEED_EQUIV_UNITS) > $(SPEED_DIR)/logs/equiv_releases.log 2>&1 || { tail -30 $(SPEED_DIR)/logs/equiv_releases.log; exit 1; }
+	@grep -E '^equiv: ' $(SPEED_DIR)/logs/equiv_releases.log
+
+test-speed-equiv-releases: speed-sources lp-sources
+	@rm -rf $(SPEED_DIR)/equiv_damage && mkdir -p $(SPEED_DIR)/equiv_damage $(SPEED_DIR)/logs
+	@cp -r $(SPEED_DIR)/src $(SPEED_DIR)/equiv_damage/src
+	@sed -i -f $(SPEED_EQUIV_DAMAGE) $(SPEED_DIR)/equiv_damage/src/rtl/frm_regs.sv
+	@! cmp -s $(SPEED_DIR)/src/rtl/frm_regs.sv $(SPEED_DIR)/equiv_damage/src/rtl/frm_regs.sv \
+	  || { echo "equivalence of releases: $(SPEED_EQUIV_DAMAGE) changed nothing"; exit 1; }
+	@python3 scripts/eco_design.py $(SPEED_DIR)/equiv_damage/src $(SPEED_DIR)/equiv_damage/design.json
+	@if NUM_CORES=4 $(EQUIV_RELEASES) $(LP_DIR)/design.json $(SPEED_DIR)/equiv_damage/design.json \
+	  $(SPEED_EQUIV_DIR)/damage frm_regs > $(SPEED_DIR)/logs/equiv_releases_damage.log 2>&1; then \
+	  echo "equivalence of releases passed $(SPEED_EQUIV_DAMAGE)"; exit 1; fi
+	@grep -qF "$$(sed -n 's/^# expect: //p' $(SPEED_EQUIV_DAMAGE))" $(SPEED_DIR)/logs/equiv_releases_damage.log \
+	  || { tail -5 $(SPEED_DIR)/logs/equiv_releases_damage.log; exit 1; }
+	@echo "equivalence of releases: fails on $(SPEED_EQUIV_DAMAGE) as expected"
