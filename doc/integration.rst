@@ -135,7 +135,8 @@ Resets
 
 Each reset input is active low, asserts at once and is released inside by a
 two-flop synchronizer on its own domain's clock. Every input must be held low
-for at least 32 clk_sys cycles (384 ns) with clk_sys running. The inputs need
+for at least 32 clk_sys cycles (384 ns, or 352 ns in the 91 MHz grade) with
+clk_sys running. The inputs need
 no order among them, since each domain may be reset alone at any time (the
 Eyrie-FRM interface, section Resets). At power-up all four should be asserted
 together and released together once the clocks run, as the testbench does.
@@ -194,7 +195,8 @@ treated as a loss. The buffer is flushed as for a stop, and the cut codeword is
 completed with idle words and mtx_last once clk_tx returns.
 
 clk_rx may stop at any time without a handshake. The block declares it lost
-after 16 clk_sys cycles (192 ns) without a toggle, finishes the codewords
+after 16 clk_sys cycles (192 ns, or 176 ns in the 91 MHz grade) without a
+toggle, finishes the codewords
 already stored, passes the incomplete one on as a bad codeword, counts the cut
 frame in RX_DROP_LOSS and resets the receive buffer for at least 32 clk_sys
 cycles. Words that arrive before that reset ends are discarded. When clk_rx

@@ -400,7 +400,8 @@ Resets
 Each reset input asserts at once, and the logic behind it is released in step
 with its own clock. Every reset input must be held low for at least 32 clk_sys
 cycles (384 ns), which covers every synchronizer, pipeline and handshake that
-it clears with the modem clocks at 20 MHz or faster. No port accepts a
+it clears with the modem clocks at 20 MHz or faster. In the 91 MHz grade
+(release 3.0, clk_sys at 11.0 ns) the same 32 cycles last 352 ns. No port accepts a
 transfer while the logic behind it is in reset. A port may accept a transfer
 in the first cycle after its reset ends.
 
@@ -469,7 +470,9 @@ Clock stop and loss
 -------------------
 
 A clock-activity monitor on clk_sys declares clk_tx or clk_rx stopped after 16
-clk_sys cycles (192 ns) in which its toggle flop did not change. It declares
+clk_sys cycles (192 ns, or 176 ns in the 91 MHz grade) in which its toggle
+flop did not change. A clk_rx gap between 176 and 192 ns is therefore a loss
+in the 91 MHz grade and not at 12 ns. It declares
 the clock running again after 16 cycles in which the toggle changed at least
 once in every 8. After a clk_sys port reset both clocks are taken to be
 running, and a clock that is in fact stopped is found 16 cycles later. No

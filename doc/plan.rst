@@ -521,3 +521,123 @@ are late or untimed); gating all 1,943 bits and never loading them would save
 at most about 7 mW of registers and 2 mW of leaf clock, still over 50 mW. The
 other registers load every cycle. The goal is therefore held as open with its
 best figure, and what limits it is stated with the release.
+
+Release 3.0: the 91 MHz speed grade
+-----------------------------------
+
+Release 3.0 runs clk_sys at 11.0 ns (the chip PLL's 1,000 MHz divided by 11)
+and clk_cfg at 22.0 ns, with release 2.0's function and SRAM clock gates. Its
+limits are ``signoff/eyrie_frm_91.limits.toml`` and its configuration
+``signoff/eyrie_frm_91.toml``. The modem clocks, scan_clk, the corners and the
+outline stay. The bench is release 1.2's, run with ``+period_ns=11``.
+
+Budgets. A share of the period scales with it, and a neighbour's own delay
+does not:
+
+=======================  ====================  ====================  ======================
+budget                   12 ns                 11 ns                 the block keeps
+=======================  ====================  ====================  ======================
+clk_sys, setup           0.36 ns uncertainty   0.33 ns uncertainty   10.67 ns less skew
+clk_cfg, setup           0.72 ns               0.66 ns               21.34 ns less skew
+SRAM read capture        half a cycle, 6.0 ns  half a cycle, 5.5 ns  5.17 ns less the
+                                                                     macro's 0.38 to
+                                                                     0.53 ns
+packet streams,          5.4 ns outside        5.4 ns outside        5.27 ns (6.24 ns at
+cfg_phase                                                            12 ns)
+AXI4-Lite                12 ns outside         12 ns outside         9.34 ns (11.28 ns)
+set_max_delay            12.0 ns               11.0 ns, from the     the wire of each
+                                               period                crossing, reset and
+                                                                     test input
+=======================  ====================  ====================  ======================
+
+So each path group loses its own share: 0.97 ns on clk_sys paths and
+packet-stream ports, 1.94 ns on clk_cfg paths and AXI4-Lite ports, and
+0.47 ns on the SRAM reads. Hold at ff does not depend on the period.
+
+What misses. Run r17 re-timed release 2.0's routed layout with the grade's
+constraints on its sign-off extraction. clk_sys lost 0.97 ns as expected and
+ended at -0.442 ns, with 43 failing register paths and 4 failing port paths.
+Every SRAM read, crossing, clk_cfg and AXI4-Lite path still met.
+
+==========================  =================================  ======  ==========================
+path                        cause                              slack   change in release 3.0
+==========================  =================================  ======  ==========================
+align_shift_q to crc_q      the FCS step over 64 data bits     -0.442  each CRC bit as one
+(reassembly, 30 ends)       unrolled into a chain of about             balanced parity tree of
+                            20 XOR gates                               its 96 inputs, from a
+                                                                       matrix worked out at
+                                                                       elaboration
+counter event to count_q    a 32-bit add whose carry runs      -0.438  the low seven bits take
+bits 28 to 31 (registers,   from the event through 16                  the sum and their carry
+10 ends)                    and3 cells                                 selects the upper bits
+                                                                       or their precomputed
+                                                                       increment
+m_axis_tready to            a 3-bit add and subtract after     -0.296  one up or one down, each
+outstanding_q, count_q      the port's 5.4 ns                          precomputed from the
+(egress, reassembly)                                                   register; the port only
+                                                                       selects
+read_index_q to             the descriptor mux and the         -0.293  none: synthesis and sizing
+remaining_q (egress)        word count                                 at 11 ns
+cur_data_q to recheck_q     delineation's header compare       -0.111  none
+(delineation)
+==========================  =================================  ======  ==========================
+
+None of the changes moves a register, so no port moves in cycles and the bench
+sees the same cycles. The sync-state header pointer stays a one-cycle loop
+that selects one of eight precomputed values, the SRAM read keeps half a
+cycle, and the monitor and reset counts stay in cycles. The changes are one
+patch, ``speed/rtl.patch``, on release 2.0's sources.
+
+clk_sys tree. The tree builder alone made a binary tree of seven levels over
+the die for release 2.0, 3.38 ns on the extraction, and balanced every
+register to the branches behind the clock gates. The grade needs margin that
+does not hang on the builder's choices, so the top of the clk_sys tree is
+laid out by ``speed/clock_trunk.tcl`` ahead of the builder:
+
+#. The root mux drives two root buffers beside it and the clk_cfg divider.
+#. The sinks on the root net (about 2,950 registers and the twelve clk_sys
+   SRAM gates) are split into leaf taps of about 240 sinks each by location.
+   Each tap buffer stands at its cluster's centre.
+#. Each tap has its own trunk buffer, which drives one wire to it. The trunk
+   buffers of the north band stand in a row just below the clk_cfg region.
+   Those of the taps below the upper SRAM row stand at the foot of the
+   channel through that row nearest the root, so no trunk wire goes round a
+   macro. The second root buffer drives the channel wire to that row alone.
+#. The gates of the register banks (64 reassembly descriptor gates, 8
+   transmit descriptor gates) hang on early taps of at most 16 gates, one
+   stage before the registers, because a gate adds about as much as the two
+   levels that the builder puts under a leaf tap. The counter snapshot gate
+   (512 registers) stays on the root buffer with a buffer behind it that
+   drives its own tree.
+#. The tree builder completes each leaf tap and the snapshot bank, about two
+   levels each. The SRAM gates are leaf drivers among the registers of their
+   cluster, each beside its macro pin.
+#. ``speed/clock_balance.tcl`` then evens out the branches. A branch more than
+   0.13 ns earlier than the latest gets a buffer ahead of its trunk buffer,
+   one a round.
+
+At global route this gave clk_sys 2.76 to 3.09 ns at ss (skew 0.33 ns), against
+3.42 ns for the builder alone on the same placement, and clk_cfg 3.39 to
+3.49 ns from the clk_sys pin. Stage by stage at ss: mux 0.44 ns, root buffer
+and trunk buffer 0.6 to 0.8 ns with the wire, tap 0.3 ns, two levels 0.6 to
+0.8 ns, and the SRAM gate 0.3 ns to its pin. The aim is 3.2 ns or less at ss
+on the sign-off extraction, with skew within 0.6 ns per domain, the SRAM pins
+included. clk_tx, clk_rx and clk_cfg keep the builder's trees, and scan_clk
+reaches the four root muxes through one buffer beside its pin.
+
+What stays. The die, core, rows, pin order and SRAM places are release 1.2's,
+the registers on the packet-stream ports stand near their north pins as
+before, and the power grid and the eight scan chains are built by the same
+scripts. Power: release 2.0's clock trees, registers and logic (25.10 mW in
+run r16) scaled by 12/11 and by 1.05 for upsizing, 28.75 mW, plus the 32.0 mW
+that sign-off adds for the SRAMs and their own 6.05 mW, set by the accesses,
+make the goal of at most 66.8 mW.
+
+Times that move. The counts in cycles stay, so their times follow clk_sys. A
+modem clock is declared stopped after 16 clk_sys cycles, 176 ns at 11 ns
+(192 ns at 12 ns), so a clk_rx gap between 176 and 192 ns is a loss in this
+grade and not in release 2.0. Each reset input must be held low for at least
+32 clk_sys cycles, 352 ns. The longest chain that a reset clears is a
+dual-clock buffer with its far side on a 20 MHz modem clock: three cycles of
+50 ns through the synchronizer, one cycle to clear and three clk_sys cycles
+back, 233 ns at 11 ns. The 16-cycle soft-reset pulse on clk_cfg lasts 352 ns.

@@ -118,3 +118,21 @@ test-speed-equiv-releases: speed-sources lp-sources
 	@grep -qF "$$(sed -n 's/^# expect: //p' $(SPEED_EQUIV_DAMAGE))" $(SPEED_DIR)/logs/equiv_releases_damage.log \
 	  || { tail -5 $(SPEED_DIR)/logs/equiv_releases_damage.log; exit 1; }
 	@echo "equivalence of releases: fails on $(SPEED_EQUIV_DAMAGE) as expected"
+
+# Release 2.0's routed layout re-timed with the grade's constraints and with
+# its own, at ss and ff on its sign-off extraction (run r17), one corner and
+# constraint set a session
+RETIME_DIR = $(SPEED_DIR)/retime
+RETIME_EXTRACTION = build/signoff/$(DESIGN_NAME)_lp/parasitics
+.PHONY: retime-2.0
+retime-2.0: lp-flow
+	@mkdir -p $(RETIME_DIR)
+	@for corner in slow fast; do for grade in speed/constraints constraints; do \
+	  spef=$(RETIME_EXTRACTION)/$$([ $$corner = slow ] && echo ss_100C_1v60 || echo ff_n40C_1v95).spef; \
+	  name=func_$${corner}_$$([ $$grade = constraints ] && echo 12 || echo 11); \
+	  FLOW_DIR=$(LP_DIR)/flow FLOW_SETTINGS=lp/settings.tcl CONSTRAINTS_DIR=$$grade \
+	    RETIME_LAYOUT=$(LP_DIR)/flow/final/$(DESIGN_NAME).odb RETIME_SPEF=$$spef CORNER=$$corner MODE=func \
+	    RETIME_OUT=$(RETIME_DIR)/$$name.txt $(PNR) speed/retime.tcl > $(RETIME_DIR)/$$name.log 2>&1 \
+	    || { tail -5 $(RETIME_DIR)/$$name.log; exit 1; }; \
+	  sed -n '3,6p' $(RETIME_DIR)/$$name.txt; \
+	done; done
