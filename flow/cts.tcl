@@ -37,9 +37,23 @@ foreach gate [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__sdlc
   replace_cell $gate sky130_fd_sc_hd__sdlclkp_4
 }
 
+# A release may lay the top of a tree out itself (PRE_CTS_TCL) and name the
+# nets whose trees the tree builder completes (::clock_tree_nets).
+set ::clock_tree_nets {}
+if {[info exists ::env(PRE_CTS_TCL)] && $::env(PRE_CTS_TCL) ne ""} {
+  source $::env(PRE_CTS_TCL)
+}
+set tree_nets {}
+if {[llength $::clock_tree_nets]} {
+  set tree_nets [list -clk_nets $::clock_tree_nets]
+}
+
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -apply_ndr $::env(CTS_NDR) {*}$::env(CLOCK_TREE_OPTIONS)
+  -apply_ndr $::env(CTS_NDR) {*}$::env(CLOCK_TREE_OPTIONS) {*}$tree_nets
+if {[info exists ::env(POST_CTS_TCL)] && $::env(POST_CTS_TCL) ne ""} {
+  source $::env(POST_CTS_TCL)
+}
 # The divider's output is free again for the repairs behind the tree, which
 # buffer its scan and data loads apart from the clock.
 foreach inst [get_cells u_clkrst/divider_q*] {

@@ -1,6 +1,8 @@
 # Release 2.0's own check of the SRAM clock gates
 
 LP_CHECK_DIR = $(LP_DIR)/checks
+# the release whose frm_sram is checked (release 3.0 passes its own)
+SRAM_GATE_SRC = $(LP_DIR)/src
 SRAM_GATE_BENCH = lp/checks/sram_gate_tb.sv
 sram_gate_files = $(1)/rtl/frm_sram.sv $(1)/rtl/frm_clock_gate.sv $(SRAM_GATE_BENCH)
 SRAM_GATE_SHOWN = ^SRAM GATE
@@ -19,12 +21,12 @@ sram-gate-start-state:
 
 lp-gate-check: SIM_DIR = $(LP_CHECK_DIR)
 lp-gate-check: lp-sources sram-gate-start-state
-	$(call sim_run,gate/four_state,sram_gate_tb,$(call sram_gate_files,$(LP_DIR)/src))
+	$(call sim_run,gate/four_state,sram_gate_tb,$(call sram_gate_files,$(SRAM_GATE_SRC)))
 	$(call sim_verdict,gate/four_state,SRAM GATE PASS,$(SRAM_GATE_SHOWN))
 	$(foreach start,$(SRAM_GATE_STARTS),$(call sram_gate_start,$(start)))
 
 define sram_gate_start
-$(call sim_run,$(call sram_gate_log,$(1)),sram_gate_tb,$(call sram_gate_files,$(LP_DIR)/src),,$(call SIM_START_STATE,frm_sram,$(1)))
+$(call sim_run,$(call sram_gate_log,$(1)),sram_gate_tb,$(call sram_gate_files,$(SRAM_GATE_SRC)),,$(call SIM_START_STATE,frm_sram,$(1)))
 $(call sim_verdict,$(call sram_gate_log,$(1)),SRAM GATE PASS,$(SRAM_GATE_SHOWN))
 
 endef

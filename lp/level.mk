@@ -7,7 +7,7 @@ lp-level: $(FINAL_DIR)/$(DESIGN_NAME).gds
 
 # Every stage reads the release's settings, and detailed placement its step
 # that moves the SRAM clock gates.
-$(FLOW_DIR)/synth/$(DESIGN_NAME).v: $(call content,lp/settings.tcl)
+$(FLOW_DIR)/synth/$(DESIGN_NAME).v: $(call content,lp/settings.tcl $(FLOW_SETTINGS))
 $(FLOW_DIR)/7_dpl.odb: $(call content,lp/sram_gates.tcl)
 
 # The final netlist's equivalence test must fail on release 1.2's

@@ -15,7 +15,7 @@ SPEED_CONFIG = signoff/$(DESIGN_NAME)_91.toml
 speed_level = FLOW_DIR=$(SPEED_DIR)/flow DESIGN_JSON=$(SPEED_DIR)/design.json SRC_DIR=$(SPEED_DIR)/src \
   SIGNOFF_CONFIG=$(SPEED_CONFIG) SIGNOFF_RUN=$(SPEED_DIR)/signoff/parasitics SIM_DIR=$(SPEED_DIR)/sim \
   FLOW_SETTINGS=speed/settings.tcl CONSTRAINTS_DIR=speed/constraints LEVEL_LIMITS=signoff/$(DESIGN_NAME)_91.limits.toml \
-  LP_LEVEL=1 SPEED_LEVEL=1
+  LP_CHECK_DIR=$(SPEED_DIR)/checks SRAM_GATE_SRC=$(SPEED_DIR)/src LP_LEVEL=1 SPEED_LEVEL=1
 
 .PRECIOUS: $(SPEED_DIR)/patches.txt
 $(SPEED_DIR)/patches.txt: FORCE

@@ -1,0 +1,8 @@
+# Release 3.0's own stages and checks, in the make that has the level's
+# variables (on top of release 2.0's in lp/level.mk)
+
+# The clock tree step lays out the clk_sys trunk and evens out its taps.
+$(FLOW_DIR)/8_cts.odb: $(call content,speed/clock_trunk.tcl speed/clock_balance.tcl)
+
+# the grade's own checks in make signoff, beside release 2.0's
+LEVEL_OWN_CHECKS += grade-margins test-grade-margins speed-equiv-releases test-speed-equiv-releases
