@@ -4,6 +4,7 @@ set design $::env(DESIGN_NAME)
 set view_dir $::env(FLOW_DIR)/handoff
 set corner $::env(CORNER)
 set mode $::env(MODE)
+set views $::env(VIEWS)
 file mkdir $view_dir
 
 # corners, with the cells' Liberty and the extraction rules of each
@@ -16,6 +17,12 @@ if {![dict exists $corner_names $corner]} {
 }
 if {$mode ni {func shift}} {
   error "mode $mode is neither func nor shift"
+}
+if {$views ni {timing layout}} {
+  error "views $views are neither timing nor layout"
+}
+if {$views eq "layout" && $mode ne "shift"} {
+  error "the layout views come with the constraints of mode shift, not $mode"
 }
 set corner_name [dict get $corner_names $corner]
 set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner_name.lib
@@ -208,9 +215,11 @@ proc parent_sdc {source target heading note} {
 
 # parasitics
 # Sign-off's extraction is taken where its run read this layout's DEF, and
-# the flow's own otherwise (make writes which to parasitics.txt).
-if {$mode eq "func"} {
-  set spef $view_dir/${design}_$corner.spef
+# the flow's own otherwise (make writes which to parasitics.txt). The
+# session of mode func writes the corner's SPEF, and that of mode shift reads
+# it back, so both models see the same parasitics.
+set spef $view_dir/${design}_$corner.spef
+if {$views eq "timing" && $mode eq "func"} {
   set channel [open $view_dir/parasitics.txt]
   set parasitics [lindex [split [read $channel] \n] 0]
   close $channel
@@ -223,33 +232,46 @@ if {$mode eq "func"} {
   } else {
     error "parasitics.txt names $parasitics, which holds no $corner_name.spef"
   }
+}
+if {$views eq "timing"} {
+  if {![file readable $spef]} {
+    error "$spef is missing"
+  }
   read_spef $spef
 }
 
 # constraints of the mode, without the ports' drive and load
 set ::clock_tree_built 1
 read_sdc constraints/eyrie_frm_views.sdc
-set block_sdc $::env(FLOW_DIR)/handoff_block/${design}_${mode}_$corner.sdc
+set block_sdc $::env(FLOW_DIR)/handoff_block/${design}_$mode.sdc
+if {$views eq "timing"} {
+  set block_sdc $::env(FLOW_DIR)/handoff_block/${design}_${mode}_$corner.sdc
+}
 file mkdir [file dirname $block_sdc]
 write_sdc $block_sdc
 
-# timing views of mode func at the corner
-if {$mode eq "func"} {
-  set lib $view_dir/${design}_$corner.lib
-  write_timing_model -library_name ${design}_$corner $lib
-  retitle $lib "/*" "*/"
-  parent_sdc $block_sdc $view_dir/${design}_func_$corner.sdc \
-    "# $design, mode func at $corner_name, for a parent that reads the block's views" \
+# timing views of the mode at the corner
+# The models of mode func keep the names that release 2.0 gave them
+# (eyrie_frm_slow.lib), and those of shift name the mode.
+if {$views eq "timing"} {
+  set library ${design}_${mode}_$corner
+  if {$mode eq "func"} {
+    set library ${design}_$corner
+  }
+  write_timing_model -library_name $library $view_dir/$library.lib
+  retitle $view_dir/$library.lib "/*" "*/"
+  parent_sdc $block_sdc $view_dir/${design}_${mode}_$corner.sdc \
+    "# $design, mode $mode at $corner_name, for a parent that reads the block's views" \
     "# The views' setup and hold checks hold the block's derates and their arcs\n# none, so the design's derate scales the block's arcs as it does any cell's."
 }
 
-# layout views, and the constraints of mode shift
-if {$mode eq "shift"} {
+# layout views, and the netlist's constraints of mode shift
+if {$views eq "layout"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
   retitle $view_dir/$design.lef "#" ""
   write_verilog $view_dir/$design.v
   write_verilog -include_pwr_gnd $view_dir/${design}_power.v
   parent_sdc $block_sdc $view_dir/${design}_shift.sdc \
     "# $design, mode shift, for a parent that times the block from its netlist" \
-    "# The timing views are of mode func alone, so in shift the parent reads the\n# block's netlist and SPEF."
+    "# A parent that reads the block's timing views in shift takes\n# ${design}_shift_CORNER.lib and its constraints instead."
 }

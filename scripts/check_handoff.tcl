@@ -3,6 +3,7 @@ source flow/settings.tcl
 set design $::env(DESIGN_NAME)
 set side $::env(CHECK_SIDE)
 set corner $::env(CORNER)
+set mode $::env(MODE)
 set view_dir [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "$::env(FLOW_DIR)/handoff"}]
 set check_dir [expr {[info exists ::env(HANDOFF_CHECK_DIR)] ? $::env(HANDOFF_CHECK_DIR) : "$::env(FLOW_DIR)/handoff_check"}]
 set faults {}
@@ -21,6 +22,9 @@ if {![dict exists $corner_names $corner]} {
 if {$side ni {block parent}} {
   error "side $side is neither block nor parent"
 }
+if {$mode ni {func shift}} {
+  error "mode $mode is neither func nor shift"
+}
 
 proc need {files} {
   foreach file $files {
@@ -31,23 +35,50 @@ proc need {files} {
 }
 
 # ports by interface
-# The budgets of the specification cover the packet streams, the modem ports,
-# the control port and cfg_phase, and only these are compared. The stop
-# request, the resets and the scan ports are bounded by set_max_delay from
-# the port alone, which a timing view cannot hold, since its arcs count from
-# the clock pin. The block's own timing covers them.
-set interfaces {
-  s_axis_*      {packet in}
-  m_axis_*      {packet out}
-  mtx_stop_req  unbudgeted
-  mtx_*         {modem transmit}
-  mrx_*         {modem receive}
-  cfg_phase     cfg_phase
-  cfg_*         control
-  clk_*         unbudgeted
-  rst_*         unbudgeted
-  scan_*        unbudgeted
-  test_mode     unbudgeted
+# In func the budgets of the specification cover the packet streams, the
+# modem ports, the control port and cfg_phase, and only these are compared.
+# The stop request, the resets and the scan ports are bounded by
+# set_max_delay from the port alone, which a timing view cannot hold, since
+# its arcs count from the clock pin. The block's own timing covers them.
+# In shift every functional and scan port is timed against scan_clk on the
+# tester's timing, and the functional clocks, the resets and test_mode are
+# held constant.
+set interface_tables {
+  func {
+    s_axis_*      {packet in}
+    m_axis_*      {packet out}
+    mtx_stop_req  unbudgeted
+    mtx_*         {modem transmit}
+    mrx_*         {modem receive}
+    cfg_phase     cfg_phase
+    cfg_*         control
+    clk_*         unbudgeted
+    rst_*         unbudgeted
+    scan_*        unbudgeted
+    test_mode     unbudgeted
+  }
+  shift {
+    s_axis_*      {packet in}
+    m_axis_*      {packet out}
+    mtx_*         {modem transmit}
+    mrx_*         {modem receive}
+    cfg_phase     cfg_phase
+    cfg_*         control
+    scan_in*      {scan in}
+    scan_en       {scan enable}
+    scan_out*     {scan out}
+    scan_clk      unbudgeted
+    clk_*         unbudgeted
+    rst_*         unbudgeted
+    test_mode     unbudgeted
+  }
+}
+set interfaces [dict get $interface_tables $mode]
+set compared {}
+foreach {pattern interface} $interfaces {
+  if {$interface ne "unbudgeted" && $interface ni $compared} {
+    lappend compared $interface
+  }
 }
 
 # No path passes these ports, so both sides leave them untimed. No register
@@ -90,8 +121,8 @@ proc port_slacks {} {
 
 # block
 # The block is timed from its layout with the hand-off SPEF and the views'
-# constraints, once as sign-off times it and once without the credit for
-# clock paths that launch and capture share (clock reconvergence
+# constraints of the mode, once as sign-off times it and once without the
+# credit for clock paths that launch and capture share (clock reconvergence
 # pessimism). A parent sees no clock path inside the block and gets no such
 # credit, so the second figures are the ones compared.
 if {$side eq "block"} {
@@ -103,30 +134,33 @@ if {$side eq "block"} {
   read_liberty $::env(SRAM_LIB)
   read_spef $spef
   set ::clock_tree_built 1
-  set ::env(MODE) func
   read_sdc constraints/eyrie_frm_views.sdc
 
   set shared [port_slacks]
   set sta_crpr_enabled 0
   set apart [port_slacks]
-  set channel [open $check_dir/block_$corner.tsv w]
+  set channel [open $check_dir/block_${mode}_$corner.tsv w]
   dict for {name slacks} $apart {
     puts $channel [join [list $name {*}$slacks {*}[dict get $shared $name]] \t]
   }
   close $channel
-  puts "handoff check: block timed at $corner, [dict size $apart] ports"
+  puts "handoff check: block timed in mode $mode at $corner, [dict size $apart] ports"
   exit
 }
 
 # parent
 # The parent reads the technology LEF, the block's abstract and its Liberty,
 # links a netlist that brings every port of the block out, and takes the
-# hand-off constraints of mode func for the corner as its own.
+# hand-off constraints of the mode for the corner as its own. The models of
+# mode func carry no mode in their names.
 set lef $view_dir/$design.lef
-set liberty $view_dir/${design}_$corner.lib
-set constraints $view_dir/${design}_func_$corner.sdc
+set liberty $view_dir/${design}_${mode}_$corner.lib
+if {$mode eq "func"} {
+  set liberty $view_dir/${design}_$corner.lib
+}
+set constraints $view_dir/${design}_${mode}_$corner.sdc
 set pins $view_dir/${design}_pins.csv
-set block_slacks $check_dir/block_$corner.tsv
+set block_slacks $check_dir/block_${mode}_$corner.tsv
 if {[info exists ::env(CHECK_DAMAGE)] && $::env(CHECK_DAMAGE) ne ""} {
   source $::env(CHECK_DAMAGE)
 }
@@ -219,7 +253,7 @@ foreach name $lef_pins {
 # The views fold the edges of a port's paths into one arc and give the
 # output driver's delay as a table over its load, so the two sides may part
 # by a few picoseconds. 20 ps lies well under the 50 ps hold uncertainty of
-# every clock.
+# every clock, scan_clk included.
 set tolerance 0.020
 set block {}
 set channel [open $block_slacks]
@@ -234,6 +268,8 @@ close $channel
 set parent [port_slacks]
 
 set summary {}
+set compared_ports {}
+set compared_checks 0
 dict for {name slacks} $block {
   set interface [interface_of $name]
   if {$interface eq ""} {
@@ -267,6 +303,8 @@ dict for {name slacks} $block {
     if {abs($difference) > $tolerance} {
       fault [format "%s %s slack is %.3f ns in the parent and %.3f ns in the block" $name $check $parent_slack $block_slack]
     }
+    dict set compared_ports $name 1
+    incr compared_checks
     set key [list $interface $check]
     if {![dict exists $summary $key]} {
       dict set summary $key [list $shared $block_slack $parent_slack $difference]
@@ -286,9 +324,9 @@ foreach name [dict keys $parent] {
 
 # The block's figures are given as sign-off times them and without the
 # credit. The difference is the largest of any port, parent less block.
-puts "handoff check at $corner: worst port slack (ns)"
+puts "handoff check of mode $mode at $corner: worst port slack (ns)"
 puts [format "  %-16s %-6s %10s %10s %10s %10s" interface check block "no credit" parent difference]
-foreach interface {{packet in} {packet out} {modem transmit} {modem receive} control cfg_phase} {
+foreach interface $compared {
   foreach check {setup hold} {
     if {![dict exists $summary [list $interface $check]]} {
       fault "$interface has no port with a $check check"
@@ -297,8 +335,9 @@ foreach interface {{packet in} {packet out} {modem transmit} {modem receive} con
     puts [format "  %-16s %-6s %10.3f %10.3f %10.3f %10.3f" $interface $check {*}[dict get $summary [list $interface $check]]]
   }
 }
+puts "  [dict size $compared_ports] of [dict size $block] ports compared, $compared_checks checks"
 
 if {[llength $faults]} {
-  error "handoff check: [llength $faults] faults at $corner"
+  error "handoff check: [llength $faults] faults in mode $mode at $corner"
 }
-puts "handoff check: clean at $corner"
+puts "handoff check: clean in mode $mode at $corner"
