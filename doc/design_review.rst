@@ -356,3 +356,162 @@ RC-32  The order of the gated pin and the enables   none      agrees in the revi
 RC-33  The plan's figure for the transmit write     low       wrong: the pair is 4.6 mW ungated, 3.5 mW   none needed; no port stays ungated
        ports left ungated.                                    more than gated. Fixed in the plan.
 =====  ===========================================  ========  ==========================================  ===================================
+
+Review of the release 3.0 plan
+------------------------------
+
+Release 3.0 (the 91 MHz grade, clk_sys at 11.0 ns with release 2.0's
+function) was reviewed from the requirements, the interface, the plan's
+section on the grade, run r17 and the RTL change, with the modem clocks,
+scan_clk and the locked bench left as they are. The twelve bench runs, ``make
+speed-margins``, ``make speed-equiv-releases``, ``make
+speed-rx-overflow-loss``, ``make reset-x`` and ``make scan-shift`` were run on
+the grade, other cases were probed in scratch copies of the bench and in a
+bench of the clock monitor alone, which were not committed, and the layout
+and sign-off were only read. The RTL change agreed in every case, but one own
+check of the grade passes at 11 ns only on its seed, and two passages of the
+documents do not hold at 11 ns.
+
+=====  ===========================================  ========  ==========================================  ===================================
+id     case                                         severity  outcome                                     covered by
+=====  ===========================================  ========  ==========================================  ===================================
+DR-20  The packet-stream and AXI4-Lite budgets      serious   fixed: the grade's constraints and limits   sign-off port budgets and slack of
+       were scaled with the period, though they               keep 5.4 ns and 12 ns, so the block keeps   the grade's configuration, not yet
+       are the neighbours' own delays, so sign-off            5.27 ns and 9.34 ns. In run r17             run on its layout; run r17 (``make
+       would have left 0.45 ns (packets) and 1.0              m_axis_tready to outstanding_q missed by    retime-2.0``)
+       ns (AXI4-Lite) unchecked.                              0.296 ns with these budgets, and the RTL
+                                                              change precomputes both counts.
+DR-21  The interface gave the monitor bound and     medium    fixed: the counts stay in the RTL, and the  bench ``resets``, ``reset_sweep``,
+       the shortest reset at 12 ns (192 ns and 384            interface and the integration notes give    ``stop_restart`` and ``tx_loss`` at
+       ns), which last 176 ns and 352 ns at 11 ns.            both times. RC-35 checks the reset chain    11 ns
+                                                              at 352 ns, and RC-34 finds the interface's
+                                                              sentence on gaps of 176 to 192 ns too
+                                                              broad.
+DR-22  The power goal of 68.0 mW did not follow     medium    fixed: the grade's configuration sets       sign-off power goal on the workload
+       its own derivation, 25.10 x 12/11 x 1.05 +             power_mw to at most 66.8 mW, and the plan   at 11 ns, not yet run
+       38.05 = 66.8 mW.                                       gives the sum, which we recomputed.
+DR-23  The set_max_delay of the reset,              low       fixed in the constraints: every             sign-off sdc and slack checks of
+       stop-request and scan ports stayed at 12.0             set_max_delay takes one period variable of  the grade's configuration, not yet
+       ns while max_delay_ns fell to 11.0 ns.                 11.0 ns. The integration notes still give   run
+                                                              12 ns (RC-43).
+DR-24  The screen took one loss of 0.94 ns for      low       fixed: run r17 screened each group against  run r17 (``make retime-2.0``)
+       every path, while each path group loses its            its own loss (clk_sys 0.97 ns, SRAM reads
+       own share.                                             0.47 ns, AXI4-Lite 1.94 ns).
+RC-34  A clk_rx gap between 176 and 192 ns at 11    low       the monitor counts whole clk_sys cycles     not covered by a committed check;
+       ns, and whether a locked bench run makes               behind its synchronizer, so at 11 ns a gap  the interface should give 187 ns
+       one.                                                   between rising edges of up to 176 ns is     (17 cycles) as the gap that is
+                                                              never a loss, one of 187 ns or more always  always a loss
+                                                              is, and one in between depends on the
+                                                              phase (177 ns in 3 of 48 phases, 181 ns in
+                                                              25, 186 ns in 42, scratch bench of the
+                                                              monitor). At 12 ns the limits are 192 and
+                                                              204 ns. The interface (Clock stop and
+                                                              loss) and the plan call every gap of 176
+                                                              to 192 ns a loss in the grade, which fails
+                                                              up to 186 ns. A declared loss runs as any
+                                                              other, and a scratch ``stop_restart`` with
+                                                              all 25 clk_rx stops at 169 ns (gaps of 189
+                                                              ns) passes at 11 ns and fails at every
+                                                              stop at 12 ns. No locked run makes such a
+                                                              gap. Its losses stop clk_rx for 215 ns or
+                                                              more, and its short stops last 120 ns
+                                                              (``rx_overflow_loss``) or end in rst_sys_n
+                                                              100 to 150 ns later (R7), well before a
+                                                              declaration (198 ns).
+RC-35  Each reset input and soft reset held         none      agrees: 352 ns is above the plan's chain    bench ``resets`` (each alone, the
+       exactly 32 clk_sys cycles (352 ns), alone              of 233 ns, and the RTL does not rest on     soft resets, all together),
+       and together, with the modem clocks at 50              it, because each dual-clock buffer's        ``reset_sweep``, ``tx_loss``,
+       and at 20 MHz.                                         clk_sys side stays in its hold state until  ``rx_ready_mid_codeword`` at 11 ns;
+                                                              the far side reports itself cleared. A      the 20 MHz case is not covered by a
+                                                              rst_tx_n or rst_rx_n of 32 cycles always    committed check
+                                                              has its clock declared stopped, within
+                                                              about 19 cycles. The locked reset cases
+                                                              run both modem clocks at 50 MHz (chain
+                                                              about 113 ns). With both at 20 MHz a
+                                                              scratch copy of the bench passed
+                                                              ``reset_sweep``, and ``resets`` failed
+                                                              only a wait for profile 0 sized for clk_tx
+                                                              at 50 MHz, as it does at 12 ns.
+RC-36  An access in the first cycle after each      none      agrees: no register moved, so every port    bench ``resets``, ``reset_sweep``,
+       reset ends.                                            opens in the same cycle as in release 2.0.  ``rx_ready_mid_codeword`` at 11 ns;
+                                                              The bench offers s_axis, m_axis and mtx at  the first cycle after a soft reset
+                                                              once, a probe on mrx at the first clk_rx    is not covered by a committed check
+                                                              edge and an AXI4-Lite write and read held
+                                                              across rst_cfg_n, and reads the control
+                                                              port through rst_sys_n. After a soft reset
+                                                              it goes on only once CTRL reads 0. ``make
+                                                              reset-x`` passes on the grade's RTL with
+                                                              its own clk_sys of 12 ns.
+RC-37  A clk_tx stop or clk_rx loss at a new        none      agrees: the proof of the three units        ``make speed-equiv-releases``;
+       register stage. The change adds none, so               against release 2.0 passes again with the   bench ``stalls``, ``stop_restart``,
+       the restructured cones were worked where               registers matched. A probe over the twelve  ``loopback_stop``, ``tx_loss`` at
+       the counts wrap or saturate.                           runs at 11 ns saw the egress credit at its  11 ns; the proof at 64 entries is
+                                                              limit of 5 with a read started and a beat   not covered by a committed check
+                                                              taken in one cycle in eleven runs, the
+                                                              queue full at 64 entries in ``stalls``
+                                                              (3,748 cycles) and 45 carries into count
+                                                              bit 7, four of them with TX_DROP_FLUSH
+                                                              adding more than one. The FCS step is
+                                                              linear, so its matrix is exact. The 32-bit
+                                                              wrap is reached only in the proof. The
+                                                              committed proof builds the reassembly with
+                                                              its default of 32 entries, while the block
+                                                              has 64, and a scratch proof at 64 entries
+                                                              also passed.
+RC-38  Scan shift and capture through the           none      agrees: no register was added, and          ``make scan-shift`` on the grade's
+       restructured cones.                                    synthesis uses no enable flops, so the new  final netlist; capture is timed by
+                                                              enables are muxes ahead of plain flops.     sign-off in mode shift, not yet run
+                                                              The grade's first routed netlist (no run
+                                                              record yet) has the same eight chains of
+                                                              5,623 flops as release 2.0's, and ``make
+                                                              scan-shift`` passes on it. Mode shift
+                                                              stays at 40 ns.
+RC-39  ``make speed-rx-overflow-loss`` at 11 ns,    medium    a fault of the run at this period, not of   not covered by a committed check;
+       its cases with a full receive buffer.                  the RTL. The run places the cut codeword's  the grade's run passes on its seed
+                                                              first lost word at word 378 at the latest,  alone, and the locked bench cannot
+                                                              from delineation reading one word per 12    change
+                                                              ns cycle. At 11 ns delineation reads more,
+                                                              and a probe found the first lost word
+                                                              between words 406 and 411. The snapshot,
+                                                              taken 9 to 12 cycles after word 378, then
+                                                              loads 4 to 6 cycles after the real one,
+                                                              and the count arrives 3 to 4 cycles after
+                                                              it (within the interface's 8), so the two
+                                                              can meet at one edge. Seed 13 passes, and
+                                                              9 of 15 other seeds fail, for example
+                                                              ``RX_OVERFLOW grew by 0 in a snapshot 101
+                                                              ns after the last first lost word,
+                                                              expected 1``. At 12 ns seeds 2, 4, 5 and 8
+                                                              pass, and release 2.0's RTL fails the same
+                                                              way at 11 ns.
+RC-40  The second rst_tx_n of ``tx_loss``, swept    none      agrees: at 11 ns the clk_sys side left its  bench ``tx_loss`` at 11 ns
+       in ns across the release that follows the              hold 390 to 412 ns after rst_tx_n rose and
+       first.                                                 clk_tx read again 440 to 460 ns after it
+                                                              (414 to 439 and 461 to 480 ns at 12 ns).
+                                                              The 18 steps still land before, between
+                                                              and after both.
+RC-41  Counts in clk_sys cycles against the modem   none      agrees: a clock counts as running again     ``make speed-margins``, ``make
+       clocks: the monitor's running rule, the                with a toggle change in every 8 cycles (88  stop-restart`` at 11 ns
+       overflow count's sampling, the transmit                ns), and 20 MHz gives one every 50 ns.
+       flush's two settle cycles and the bench's              clk_sys still samples the overflow count
+       cycle bounds.                                          faster than clk_rx steps it, and a
+                                                              crossing bound of one 11 ns cycle keeps
+                                                              the settle within two cycles. The
+                                                              stop-restart run takes up to 47,782 of
+                                                              50,000 cycles (seed 9) and the slowest
+                                                              restart 2,982 of 4,000, as in run r17. The
+                                                              bench's watchdogs are in ns and gain
+                                                              margin.
+RC-42  cfg_phase, the clk_cfg divider and the       none      agrees: all three count clk_sys edges, so   bench ``registers``, ``resets``,
+       soft-reset pulse of 16 clk_cfg cycles at 11            cfg_phase still marks each cycle that ends  ``rx_ready_mid_codeword`` (R7) at
+       ns.                                                    on a clk_cfg edge, and the pulse lasts 352  11 ns; run r17
+                                                              ns, exactly the minimum length. A clk_rx
+                                                              stop across SOFT_RESET_SYS is still a
+                                                              loss. Run r17 gives cfg_phase +1.316 ns
+                                                              against its 5.4 ns budget on release 2.0's
+                                                              layout.
+RC-43  The wire bound of the reset inputs and       low       not fixed: the notes (Port budgets) still   not covered by a committed check;
+       mtx_stop_req in the integration notes.                 give 12 ns and nothing for the grade,       sign-off's sdc check covers the
+                                                              whose constraints bound these inputs at 11  constraints
+                                                              ns, as the fix of DR-23 says the notes do.
+=====  ===========================================  ========  ==========================================  ===================================

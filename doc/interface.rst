@@ -471,8 +471,10 @@ Clock stop and loss
 
 A clock-activity monitor on clk_sys declares clk_tx or clk_rx stopped after 16
 clk_sys cycles (192 ns, or 176 ns in the 91 MHz grade) in which its toggle
-flop did not change. A clk_rx gap between 176 and 192 ns is therefore a loss
-in the 91 MHz grade and not at 12 ns. It declares
+flop did not change. Because the count is in whole cycles behind a
+synchronizer, a gap between rising edges of up to 176 ns is never a loss in
+the 91 MHz grade, one of 187 ns (17 cycles) or more always is, and one in
+between depends on its phase to clk_sys (192 and 204 ns at 12 ns). It declares
 the clock running again after 16 cycles in which the toggle changed at least
 once in every 8. After a clk_sys port reset both clocks are taken to be
 running, and a clock that is in fact stopped is found 16 cycles later. No

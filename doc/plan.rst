@@ -634,9 +634,11 @@ that sign-off adds for the SRAMs and their own 6.05 mW, set by the accesses,
 make the goal of at most 66.8 mW.
 
 Times that move. The counts in cycles stay, so their times follow clk_sys. A
-modem clock is declared stopped after 16 clk_sys cycles, 176 ns at 11 ns
-(192 ns at 12 ns), so a clk_rx gap between 176 and 192 ns is a loss in this
-grade and not in release 2.0. Each reset input must be held low for at least
+modem clock is declared stopped after 16 clk_sys cycles without a toggle,
+176 ns at 11 ns (192 ns at 12 ns). Behind the monitor's synchronizer a clk_rx
+gap of up to 176 ns is never a loss at 11 ns, one of 187 ns or more always
+is, and one in between depends on its phase; at 12 ns the same limits are 192
+and 204 ns. Each reset input must be held low for at least
 32 clk_sys cycles, 352 ns. The longest chain that a reset clears is a
 dual-clock buffer with its far side on a 20 MHz modem clock: three cycles of
 50 ns through the synchronizer, one cycle to clear and three clk_sys cycles
