@@ -13,10 +13,15 @@ $(FLOW_DIR)/7_dpl.odb: $(call content,lp/sram_gates.tcl)
 # The final netlist's equivalence test must fail on release 1.2's
 # synthesized netlist, whose macro pins take the clocks ungated. The ECOs'
 # names are not known yet where this file is read, so release 1.2's level is
-# named here, and its make takes neither this level nor its settings.
+# named here, and its make takes neither this level nor its settings (nor
+# the 91 MHz grade's constraints). The sources come first in a make of their
+# own, because a make reads the list of RTL files when it starts.
 ECO_BEFORE_SYNTH = build/eco/rx_overflow/flow/synth/$(DESIGN_NAME).v
+ECO_BEFORE_LEVEL = LP_LEVEL= SPEED_LEVEL= FLOW_SETTINGS= CONSTRAINTS_DIR=constraints LEVEL_LIMITS= \
+  $(call eco_level,rx_overflow)
 $(ECO_BEFORE_SYNTH): FORCE
-	$(MAKE) --no-print-directory LP_LEVEL= FLOW_SETTINGS= $(call eco_level,rx_overflow) eco-sources-rx_overflow $@
+	$(MAKE) --no-print-directory $(ECO_BEFORE_LEVEL) eco-sources-rx_overflow
+	$(MAKE) --no-print-directory $(ECO_BEFORE_LEVEL) $@
 
 # each SRAM clock gate at its pin, driving it alone
 SRAM_GATE_DAMAGE = tests/cases/sram_gate_damage.tcl

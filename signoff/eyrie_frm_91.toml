@@ -36,12 +36,13 @@ max = 66.8
 figure = "bench_stop_restart_cycles"
 max = 50000
 
-# crossings of the receive descriptors and the overflow count
+# the chain end, and the crossings of the receive descriptors and the overflow
+# count
 [[crossing]]
 scheme = "other"
-from = ["u_rx.u_rx_buffer.desc_length_mem"]
+from = ["u_clkrst.u_monitor_rx.toggle_q"]
 to = ["scan_out"]
-reason = "chain 7 of release 2.0's layout ends on a receive descriptor flop of clk_rx; scan_out is read by the tester in mode shift alone and is not used in the application"
+reason = "chain 7 of release 3.0's layout ends on the toggle flop of the clk_rx monitor; scan_out is read by the tester in mode shift alone and is not used in the application"
 
 [[crossing]]
 scheme = "qualified"
@@ -108,7 +109,7 @@ name = "rx_tail_stored"
 patch = "eco/rx_start/faults/rx_tail_stored.patch"
 build = "make speed-sources"
 fails = "bench"
-# hand-off views, rebuilt from the final layout by make handoff
+# hand-off views, rebuilt from the final layout by make handoff, both modes
 [[rebuilt]]
 committed = "views/eyrie_frm_slow.lib"
 built = "build/speed/flow/handoff/eyrie_frm_slow.lib"
@@ -124,6 +125,18 @@ built = "build/speed/flow/handoff/eyrie_frm_fast.lib"
 [[rebuilt]]
 committed = "views/eyrie_frm.lef"
 built = "build/speed/flow/handoff/eyrie_frm.lef"
+
+[[rebuilt]]
+committed = "views/eyrie_frm_shift_slow.lib"
+built = "build/speed/flow/handoff/eyrie_frm_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/eyrie_frm_shift_typical.lib"
+built = "build/speed/flow/handoff/eyrie_frm_shift_typical.lib"
+
+[[rebuilt]]
+committed = "views/eyrie_frm_shift_fast.lib"
+built = "build/speed/flow/handoff/eyrie_frm_shift_fast.lib"
 
 
 # release 1.2's own faults, caught by the run rx_overflow_loss: release

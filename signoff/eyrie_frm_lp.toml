@@ -104,23 +104,8 @@ name = "rx_tail_stored"
 patch = "eco/rx_start/faults/rx_tail_stored.patch"
 build = "make lp-sources"
 fails = "bench"
-# hand-off views, rebuilt from the final layout by make handoff
-[[rebuilt]]
-committed = "views/eyrie_frm_slow.lib"
-built = "build/lp/flow/handoff/eyrie_frm_slow.lib"
-
-[[rebuilt]]
-committed = "views/eyrie_frm_typical.lib"
-built = "build/lp/flow/handoff/eyrie_frm_typical.lib"
-
-[[rebuilt]]
-committed = "views/eyrie_frm_fast.lib"
-built = "build/lp/flow/handoff/eyrie_frm_fast.lib"
-
-[[rebuilt]]
-committed = "views/eyrie_frm.lef"
-built = "build/lp/flow/handoff/eyrie_frm.lef"
-
+# The hand-off views in views/ are those of the latest release, release 3.0,
+# and are compared in its configuration.
 
 # release 1.2's own faults, caught by the run rx_overflow_loss: release
 # 1.1's count, planted by withdrawing the RTL patch, and the count cleared

@@ -52,8 +52,19 @@ proc arrival {pin_name} {
 set branches {}
 foreach inst [$block getInsts] {
   if {[regexp {^clock_trunk_(\d+)$} [$inst getName] -> index]} {
+    # A leaf tap's trunk is one branch, and each gate on an early tap (the
+    # trunk's own wire) one of its own.
     set tap [$block findInst clock_tap_$index]
-    dict set branches trunk_$index [list [$inst findITerm A] [tap_sinks [[$tap findITerm X] getNet]]]
+    if {$tap ne "NULL"} {
+      dict set branches trunk_$index [list [$inst findITerm A] [tap_sinks [[$tap findITerm X] getNet]]]
+      continue
+    }
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      set gate [$iterm getInst]
+      if {![$iterm isOutputSignal] && [string match "*sdlclkp*" [[$gate getMaster] getName]]} {
+        dict set branches gate_[$gate getName] [list $iterm [tap_sinks [[$gate findITerm GCLK] getNet]]]
+      }
+    }
   } elseif {[regexp {^clock_bank_(\d+)$} [$inst getName] -> index]} {
     set gate ""
     foreach iterm [[[$inst findITerm A] getNet] getITerms] {
@@ -81,6 +92,7 @@ proc latest_arrivals {branches} {
 # The target is the latest branch as the tree builder left it. A branch gets
 # one stage a round while it is more than CLOCK_BALANCE_WINDOW early, which is
 # about two thirds of a stage, so that no branch passes the target by much.
+set ::clock_delays 0
 set latest [latest_arrivals $branches]
 set target [tcl::mathfunc::max {*}[dict values $latest]]
 for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
@@ -93,7 +105,7 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
     set input [lindex [dict get $branches $name] 0]
     set source [$input getNet]
     lassign [center [$input getInst]] x y
-    set delay clock_delay_${name}_$round
+    set delay clock_delay_[incr ::clock_delays]
     tap_buffer $delay $x [expr {$y - round((1 + $round) * $::env(CLOCK_BALANCE_STEP) * $micron)}] $source [list $input]
     set_dont_touch [get_cells $delay]
     incr added

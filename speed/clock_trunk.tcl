@@ -262,12 +262,28 @@ foreach tap $taps {
     set trunk_net [tap_buffer clock_trunk_$index $north_x $north_y $root_net {}]
     incr north_x $step
   }
-  set tap_net [tap_buffer clock_tap_$index $x $y $trunk_net $loads]
+  # An early tap is the trunk buffer's own wire, one stage shorter than a
+  # leaf tap, since its gates add a stage of their own.
+  if {$kind eq "leaf"} {
+    set tap_net [tap_buffer clock_tap_$index $x $y $trunk_net $loads]
+    set_dont_touch [get_cells clock_tap_$index]
+  } else {
+    set tap_net $trunk_net
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $tap_net
+    }
+  }
+  # The tree builder completes each leaf tap, and each bank behind a gate
+  # on an early tap, so that no register clock pin sees a slow edge.
   if {$kind eq "leaf"} {
     lappend ::clock_tree_nets [$tap_net getName]
+  } else {
+    foreach iterm $loads {
+      lappend ::clock_tree_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+    }
   }
   set_dont_touch [get_cells clock_trunk_$index]
-  set_dont_touch [get_cells clock_tap_$index]
   set_dont_touch [get_nets [$trunk_net getName]]
   puts [format "clock trunk: %s tap %d, %d loads at %.0f %.0f um" $kind $index [llength $loads] \
     [expr {$x / double($micron)}] [expr {$y / double($micron)}]]

@@ -1,6 +1,9 @@
 # Release 3.0's own stages and checks, in the make that has the level's
 # variables (on top of release 2.0's in lp/level.mk)
 
+# Detailed placement gives each tie load its own cell.
+$(FLOW_DIR)/7_dpl.odb: $(call content,speed/detail_place.tcl)
+
 # The clock tree step lays out the clk_sys trunk and evens out its taps.
 $(FLOW_DIR)/8_cts.odb: $(call content,speed/clock_trunk.tcl speed/clock_balance.tcl)
 

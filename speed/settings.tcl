@@ -2,6 +2,10 @@
 # clock gates at their pins) on top of release 1.0's, and the grade's own.
 source lp/settings.tcl
 
+# detailed placement: release 2.0's SRAM gates, and a tie cell at each load
+set ::env(PRE_DETAIL_PLACE_TCL) speed/detail_place.tcl
+set ::env(TIE_SEPARATION) 2
+
 # clock tree
 # The clk_sys trunk is laid out ahead of the tree builder (doc/plan.rst,
 # release 3.0): a trunk buffer at the root for each tap, a leaf tap for about
