@@ -121,6 +121,9 @@ reason = "Gray pointers of the dual-clock buffers, which step by one bit a cycle
 scheme = "synchroniser"
 from = ["u_clkrst.u_monitor_tx.toggle_q", "u_clkrst.u_monitor_rx.toggle_q", "u_tx.u_tx_buffer.held_q",
         "u_tx.u_tx_buffer.tx_cleared_q", "u_tx.u_tx_port.stop_ack_q"]
+to = ["u_clkrst.u_monitor_tx.u_toggle_sync.stage1_q", "u_clkrst.u_monitor_rx.u_toggle_sync.stage1_q",
+      "u_tx.u_tx_buffer.u_held_sync.stage1_q", "u_tx.u_tx_buffer.u_tx_cleared_sync.stage1_q",
+      "u_clkrst.u_tx_stop_sync.stage1_q"]
 reason = "the clock monitors' toggles and the hold, clear and stop handshakes, each a level held until the far side answers"
 
 [[crossing]]

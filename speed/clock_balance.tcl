@@ -6,7 +6,12 @@
 # within CLOCK_BALANCE_WINDOW of the latest tap's.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
-set delay_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
+# A delay stage drives one clock input nearby, so a small buffer serves: the
+# 110 stages of clkbuf_16 in the first balanced layout drew 1.9 mW.
+set delay_master [[ord::get_db] findMaster $::env(CLOCK_BALANCE_CELL)]
+if {$delay_master eq "NULL"} {
+  error "clock balance: no cell $::env(CLOCK_BALANCE_CELL)"
+}
 
 # registers and SRAM clock pins behind a tap, through the clock buffers and
 # gates
@@ -106,7 +111,8 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
     set source [$input getNet]
     lassign [center [$input getInst]] x y
     set delay clock_delay_[incr ::clock_delays]
-    tap_buffer $delay $x [expr {$y - round((1 + $round) * $::env(CLOCK_BALANCE_STEP) * $micron)}] $source [list $input]
+    tap_buffer $delay $x [expr {$y - round((1 + $round) * $::env(CLOCK_BALANCE_STEP) * $micron)}] $source [list $input] \
+      $delay_master
     set_dont_touch [get_cells $delay]
     incr added
   }

@@ -158,9 +158,12 @@ proc gate_groups {iterms reach} {
 }
 
 # a clock buffer at a place, its output on a new net that takes the loads
-proc tap_buffer {name x y input_net loads} {
+proc tap_buffer {name x y input_net loads {master ""}} {
   global block buffer_master
-  set inst [odb::dbInst_create $block $buffer_master $name]
+  if {$master eq ""} {
+    set master $buffer_master
+  }
+  set inst [odb::dbInst_create $block $master $name]
   $inst setOrient R0
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED

@@ -24,5 +24,6 @@ set ::env(CLOCK_TRUNK_FOOT) 15
 set ::env(CLOCK_TRUNK_OTHER_ROOTS) {u_clkrst/u_mux_tx/u_cell u_clkrst/u_mux_rx/u_cell u_clkrst/u_mux_cfg/u_cell}
 set ::env(POST_CTS_TCL) speed/clock_balance.tcl
 set ::env(CLOCK_BALANCE_STEP) 6
+set ::env(CLOCK_BALANCE_CELL) sky130_fd_sc_hd__clkbuf_2
 set ::env(CLOCK_BALANCE_WINDOW) 0.13
 set ::env(CLOCK_BALANCE_ROUNDS) 6
