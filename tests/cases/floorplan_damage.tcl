@@ -21,7 +21,8 @@ set die [$block getDieArea]
 place_pin -pin_name {s_axis_tdata[0]} -layer met3 \
   -location [list [expr {[$die xMax] / 1000.0}] [expr {[$die yMax] / 2000.0}]] -force_to_die_boundary
 
-# chain 3 is cut after its scan input
+# chain 3 is cut after its scan input (a kept port buffer is let go of)
 foreach iterm [[[$block findBTerm {scan_in[3]}] getNet] getITerms] {
+  [$iterm getInst] setDoNotTouch 0
   $iterm disconnect
 }
