@@ -90,4 +90,15 @@ r16    c6c9038   make signoff    +0.53     0.00      +0.067    none       0     
                  (power goal),
                  own checks
                  pass
+r17    bce3eb3   r16's layout    -0.44     -9.51     +0.067    n/a        n/a    305,673      r17_release_3_0_screen.rst
+                 re-timed at                         (func,                         (cells)
+                 11 ns; bench                        ff)
+                 at 11 ns on
+                 release 2.0's
+                 RTL
+r18    bce3eb3   release 3.0:    +1.13     0.00      +0.058    none       n/a    see r19      r18_release_3_0_layouts.rst
+       to        RTL patch,                          (func,    (global
+       9fe9e08   clk_sys trunk                       ff)       route)
+                 trials, four
+                 layouts to GDS
 =====  ========  ==============  ========  ========  ========  =========  =====  ===========  =================================

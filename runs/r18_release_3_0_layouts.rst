@@ -86,7 +86,34 @@ clk_sys at 2.606 to 3.127 ns (skew 0.520 ns) on the extraction, but ``make
 check-handoff`` found cfg_awvalid's hand-off model 74 ps pessimistic at ss
 (20 ps allowed). Repairs behind the tree had shrunk the port's buffer to
 clkbuf_1, whose delay follows the input slew closely. The port buffers are
-now kept at the size that placement gave them.
+now kept at the size that placement gave them, which took the difference to
+56 ps (flow 6) but not under 20 ps. The model stays pessimistic on this one
+port in both modes; its cause inside the model writer was not found, and the
+check was not changed (an open item of the release).
+
+Flow 6's whole sign-off run passed every check but crossings, whose entries
+were then fixed, and its power table came to 35.47 mW, 67.47 mW with the
+32.0 mW that sign-off adds, over the goal of 66.8 mW. By group the clock
+branches' delay stages took 1.94 mW: 110 stages of clkbuf_16, most of them
+ahead of single bank gates. With clkbuf_2 as the delay stage (flow 7) the
+tree also came out earlier and tighter, clk_sys 2.633 to 2.987 ns (skew 0.353
+ns) on the extraction, setup +1.128 ns and hold +0.058 ns, and this layout
+went into the release run (r19).
+
+=======================  =========  =========  =========  =========
+layout                   flow 3     flow 5     flow 6     flow 7
+=======================  =========  =========  =========  =========
+setup, func ss           +0.604     +1.125     +1.241     +1.128
+hold, func ff            +0.056     +0.056     +0.056     +0.058
+clk_sys insertion        3.085      3.127      3.099      2.987
+clk_sys skew             0.473      0.520      0.480      0.353
+clk_cfg insertion        3.353      3.374      3.363      3.357
+cfg_awvalid model error  within     -74 ps     -56 ps     -65 ps
+                         20 ps
+=======================  =========  =========  =========  =========
+
+Figures are ns at ss on the sign-off extraction, from the flow's ECO check
+and ``make check-clocks``.
 
 Not judged in r18: power, which only the whole sign-off run measures, and
 the insertion aim of 3.2 ns on anything but the extraction of each layout.
