@@ -376,9 +376,9 @@ documents do not hold at 11 ns.
 id     case                                         severity  outcome                                     covered by
 =====  ===========================================  ========  ==========================================  ===================================
 DR-20  The packet-stream and AXI4-Lite budgets      serious   fixed: the grade's constraints and limits   sign-off port budgets and slack of
-       were scaled with the period, though they               keep 5.4 ns and 12 ns, so the block keeps   the grade's configuration, not yet
-       are the neighbours' own delays, so sign-off            5.27 ns and 9.34 ns. In run r17             run on its layout; run r17 (``make
-       would have left 0.45 ns (packets) and 1.0              m_axis_tready to outstanding_q missed by    retime-2.0``)
+       were scaled with the period, though they               keep 5.4 ns and 12 ns, so the block keeps   the grade's configuration in run r19
+       are the neighbours' own delays, so sign-off            5.27 ns and 9.34 ns. In run r17             (packet out setup 1.591 ns at ss);
+       would have left 0.45 ns (packets) and 1.0              m_axis_tready to outstanding_q missed by    run r17 (``make retime-2.0``)
        ns (AXI4-Lite) unchecked.                              0.296 ns with these budgets, and the RTL
                                                               change precomputes both counts.
 DR-21  The interface gave the monitor bound and     medium    fixed: the counts stay in the RTL, and the  bench ``resets``, ``reset_sweep``,
@@ -388,19 +388,19 @@ DR-21  The interface gave the monitor bound and     medium    fixed: the counts 
                                                               sentence on gaps of 176 to 192 ns too
                                                               broad.
 DR-22  The power goal of 68.0 mW did not follow     medium    fixed: the grade's configuration sets       sign-off power goal on the workload
-       its own derivation, 25.10 x 12/11 x 1.05 +             power_mw to at most 66.8 mW, and the plan   at 11 ns, not yet run
+       its own derivation, 25.10 x 12/11 x 1.05 +             power_mw to at most 66.8 mW, and the plan   at 11 ns, run r19 (66.01 mW)
        38.05 = 66.8 mW.                                       gives the sum, which we recomputed.
 DR-23  The set_max_delay of the reset,              low       fixed in the constraints: every             sign-off sdc and slack checks of
-       stop-request and scan ports stayed at 12.0             set_max_delay takes one period variable of  the grade's configuration, not yet
-       ns while max_delay_ns fell to 11.0 ns.                 11.0 ns. The integration notes still give   run
-                                                              12 ns (RC-43).
+       stop-request and scan ports stayed at 12.0             set_max_delay takes one period variable of  the grade's configuration in run
+       ns while max_delay_ns fell to 11.0 ns.                 11.0 ns, and the integration notes now      r19
+                                                              give it (RC-43).
 DR-24  The screen took one loss of 0.94 ns for      low       fixed: run r17 screened each group against  run r17 (``make retime-2.0``)
        every path, while each path group loses its            its own loss (clk_sys 0.97 ns, SRAM reads
        own share.                                             0.47 ns, AXI4-Lite 1.94 ns).
 RC-34  A clk_rx gap between 176 and 192 ns at 11    low       the monitor counts whole clk_sys cycles     not covered by a committed check;
-       ns, and whether a locked bench run makes               behind its synchronizer, so at 11 ns a gap  the interface should give 187 ns
-       one.                                                   between rising edges of up to 176 ns is     (17 cycles) as the gap that is
-                                                              never a loss, one of 187 ns or more always  always a loss
+       ns, and whether a locked bench run makes               behind its synchronizer, so at 11 ns a gap  the interface and the plan now give
+       one.                                                   between rising edges of up to 176 ns is     176 ns and 187 ns (17 cycles) as
+                                                              never a loss, one of 187 ns or more always  the limits
                                                               is, and one in between depends on the
                                                               phase (177 ns in 3 of 48 phases, 181 ns in
                                                               25, 186 ns in 42, scratch bench of the
@@ -460,7 +460,7 @@ RC-37  A clk_tx stop or clk_rx loss at a new        none      agrees: the proof 
                                                               also passed.
 RC-38  Scan shift and capture through the           none      agrees: no register was added, and          ``make scan-shift`` on the grade's
        restructured cones.                                    synthesis uses no enable flops, so the new  final netlist; capture is timed by
-                                                              enables are muxes ahead of plain flops.     sign-off in mode shift, not yet run
+                                                              enables are muxes ahead of plain flops.     sign-off in mode shift, run r19
                                                               The grade's first routed netlist (no run
                                                               record yet) has the same eight chains of
                                                               5,623 flops as release 2.0's, and ``make
@@ -510,8 +510,8 @@ RC-42  cfg_phase, the clk_cfg divider and the       none      agrees: all three 
                                                               loss. Run r17 gives cfg_phase +1.316 ns
                                                               against its 5.4 ns budget on release 2.0's
                                                               layout.
-RC-43  The wire bound of the reset inputs and       low       not fixed: the notes (Port budgets) still   not covered by a committed check;
-       mtx_stop_req in the integration notes.                 give 12 ns and nothing for the grade,       sign-off's sdc check covers the
-                                                              whose constraints bound these inputs at 11  constraints
-                                                              ns, as the fix of DR-23 says the notes do.
+RC-43  The wire bound of the reset inputs and       low       fixed after the review: the notes (Port     not covered by a committed check;
+       mtx_stop_req in the integration notes.                 budgets) gave 12 ns and nothing for the     sign-off's sdc check covers the
+                                                              grade, and now give one clk_sys period,     constraints
+                                                              11.0 ns in the grade.
 =====  ===========================================  ========  ==========================================  ===================================

@@ -5,18 +5,18 @@ Eyrie-FRM is one flat hard block in sky130hd, 3,420.56 x 1,721.76 um
 (5.889 mm2), with eight SRAMs inside. Its signals are routed on met1 to met4
 and its supply straps run on met5, so nothing of the chip can be routed across
 it. All signal pins are on the north and east edges, and the supply is fed
-from the west and east ends of the met5 straps. Figures come from run r16,
-the whole sign-off run of release 2.0, unless another run is named.
+from the west and east ends of the met5 straps. Figures come from run r19,
+the whole sign-off run of release 3.0, unless another run is named.
 
-Release 2.0 is a new layout of release 1.2's function with a clock gate at
-each SRAM clock pin. Nothing changes at the ports: pins, their order and
-places, the outline, the supply straps and every port budget are those of
-release 1.2, and so are the registers and what they show. Inside, each of
-the sixteen macro clock pins is driven by its own gate, opened by that port's
-select, so a macro pin is clocked only in the cycles in which its port is
-selected. The gates are inside the block's timing and clock trees, and the
-views in views/ are release 2.0's. A chip that took release 1.2 takes release
-2.0 in its place without any change.
+Release 3.0 is the 91 MHz speed grade of the block: release 2.0's function
+and SRAM clock gates with clk_sys at 11.0 ns, in a new layout. Pins, their
+order and places, the outline, the supply straps and every port budget in
+nanoseconds are those of releases 1.2 and 2.0, and so are the registers and
+what they show cycle by cycle. What moves is time: clk_cfg runs at 22.0 ns,
+every count in clk_sys cycles is 11/12 as long, and the block keeps less of
+each clk_sys port path (below). The views in views/ are release 3.0's. A chip
+that runs clk_sys at 12.0 ns takes release 2.0; one at 11.0 ns takes release
+3.0.
 
 Pins
 ----
@@ -65,8 +65,9 @@ Clocks
 =========  ==================  ==============  ==============================================
 clock      source              timed at        relation
 =========  ==================  ==============  ==============================================
-clk_sys    chip PLL            12.0 ns         the reference of clk_cfg
-clk_cfg    clk_sys divided by  24.0 ns         synchronous to clk_sys, made inside the block,
+clk_sys    chip PLL            11.0 ns         the reference of clk_cfg (12.0 ns in
+                                               releases 1.x and 2.0)
+clk_cfg    clk_sys divided by  22.0 ns         synchronous to clk_sys, made inside the block,
            two, inside                         its phase shown on cfg_phase
 clk_tx     modulator PLL       20.0 ns         asynchronous, 20 to 50 MHz, stopped through
                                                the stop handshake
@@ -89,21 +90,23 @@ arrival at the registers, from which every port budget below counts.
 clock      latest sink   skew      mean      mean      mean
            at ss         at ss     at ss     at tt     at ff
 =========  ============  ========  ========  ========  ========
-clk_sys    3.38 ns       0.29 ns   3.24 ns   1.79 ns   1.20 ns
-clk_cfg    3.27 ns       0.19 ns   3.17 ns   1.64 ns   1.07 ns
-clk_tx     1.69 ns       0.10 ns   1.60 ns   0.89 ns   0.61 ns
-clk_rx     2.06 ns       0.07 ns   2.00 ns   1.12 ns   0.77 ns
-scan_clk   4.20 ns       0.33 ns   4.02 ns   2.26 ns   1.53 ns
+clk_sys    2.99 ns       0.35 ns   2.84 ns   1.57 ns   1.04 ns
+clk_cfg    3.36 ns       0.08 ns   3.33 ns   1.75 ns   1.14 ns
+clk_tx     1.90 ns       0.19 ns   1.73 ns   0.97 ns   0.66 ns
+clk_rx     2.27 ns       0.09 ns   2.23 ns   1.26 ns   0.86 ns
+scan_clk   3.56 ns       1.19 ns   3.34 ns   1.85 ns   1.23 ns
 =========  ============  ========  ========  ========  ========
 
 The latest sink and skew come from the project's clock check on the sign-off
 extraction of the slow corner, the means from sign-off's clock check. The
-SRAM clock pins count among the sinks, each behind its gate. The registers on port paths lie within 0.15 ns
-of the mean. The scan_clk skew is the spread of the means of its four
-trees. The chip's clock tree
-should reach the block's clock pin early by the block's mean arrival at each
-corner, so that the neighbour's registers and the block's registers see the
-same edge.
+SRAM clock pins count among the sinks, each behind its gate. In mode func
+the registers on port paths lie within 0.21 ns of the mean (clk_sys, at ss).
+In mode shift the clk_cfg registers take scan_clk about 1.13 ns before the
+mean at ss, because scan_clk reaches their tree without the divider, against
+sign-off's limit of 1.2 ns for the tester's timing. The scan_clk skew is the
+spread of the means of its four trees. The chip's clock tree should reach
+the block's clock pin early by the block's mean arrival at each corner, so
+that the neighbour's registers and the block's registers see the same edge.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -112,7 +115,10 @@ Each budget counts from the edge at the block's mean register arrival. An
 input must be valid at the pin by the time given after the edge, and an output
 is valid at the pin by the time given before the next edge. Hold is 0 ns both
 ways, so an input may change at the edge and an output changes no earlier than
-the edge.
+the edge. The budgets are the neighbours' own delays and stay as they were at
+12 ns, so at 11 ns the block keeps 5.27 ns of a packet-stream or cfg_phase
+path (11.0 - 5.4 - 0.33) and 9.34 ns of an AXI4-Lite path (22.0 - 12.0 -
+0.66).
 
 ===============  =========  ====================  =======================
 interface        clock      input valid after     output valid before
@@ -126,8 +132,10 @@ control          clk_cfg    12.0 ns               12.0 ns
 ===============  =========  ====================  =======================
 
 The reset inputs and mtx_stop_req are asynchronous and have no budget. Each
-meets a synchronizer inside, and its wire to the first flop is bounded at
-12 ns. test_mode, scan_en and scan_in must be tied low in functional
+meets a synchronizer inside, and its wire to the first flop is bounded at one
+clk_sys period, 11.0 ns in release 3.0 (12.0 ns before). Every set_max_delay
+of the block's constraints, the crossings and the scan pins included, takes
+that one period. test_mode, scan_en and scan_in must be tied low in functional
 operation, and scan_out is left open.
 
 Resets
@@ -222,18 +230,18 @@ In test the tester sets test_mode to 1 and holds it, holds the four reset
 inputs high and clk_sys, clk_tx and clk_rx low. A clock mux at each of the four
 clock roots then selects scan_clk, and test_mode holds every reset off inside.
 scan_en is 1 to shift and 0 to capture, and the clock gates are forced on by
-scan_en while shifting. The 5,793 flops form eight chains, stitched by
-location, with lockup latches where a chain passes from one clock tree to
-another. A latch adds no shift cycle.
+scan_en while shifting. In release 3.0 the 5,623 flops form eight chains,
+stitched by location, with lockup latches where a chain passes from one clock
+tree to another (three in all). A latch adds no shift cycle.
 
 ======  ===========  ============  ======
 chain   input        output        flops
 ======  ===========  ============  ======
-0 to 6  scan_in[k]   scan_out[k]   724
-7       scan_in[7]   scan_out[7]   725
+0       scan_in[0]   scan_out[0]   702
+1 to 7  scan_in[k]   scan_out[k]   703
 ======  ===========  ============  ======
 
-A full load takes 725 shift cycles, which is 29 us at 25 MHz. The shift
+A full load takes 703 shift cycles, which is 28.1 us at 25 MHz. The shift
 constraints assume this tester timing on every pin, counted like every other
 budget of the block from the mean arrival of scan_clk at the registers
 (4.06 ns after the pin at ss, 1.55 ns at ff):
@@ -255,15 +263,15 @@ scan_clk, the worst pin slacks over the three corners are:
 ======================  =====================  =====================
 pins                    setup slack            hold slack
 ======================  =====================  =====================
-inputs (scan_en)        9.53 ns at ss          not reported apart
-outputs (cfg_rdata,     24.41 ns at ss         10.31 ns at ff
+inputs (scan_en)        11.92 ns at ss         20.24 ns at ff
+outputs (cfg_rdata,     14.46 ns at ss         10.12 ns at ff
 m_axis_tdata)
 ======================  =====================  =====================
 
-Sign-off reports the worst hold end of the mode (0.095 ns at ff, inside the
-block) and not the inputs' own, which start 20 ns after the edge. The chip's
-pads and wires between the tester and the block, on scan_clk and on the data
-pins alike, must keep within these slacks.
+These are the block's own port slacks in the hand-off check of run r19.
+Sign-off reports the worst hold end of the mode (inside the block) and not
+the ports' own. The chip's pads and wires between the tester and the block,
+on scan_clk and on the data pins alike, must keep within these slacks.
 
 Power
 -----
@@ -279,21 +287,20 @@ block's drop was analysed.
 
 The block takes 3% of the supply on each rail for its own static drop, from
 the strap ends to the cells. With 4 mW added for each SRAM, as the
-specification counts them, run r16 measured 0.12% (2.08 mV); at the SRAMs'
-measured power alone the drop is 0.10% on each rail. The chip grid's drop up
-to the strap ends comes on top of that and is not included.
+specification counts them, run r19 measured 0.14% (2.60 mV). The chip grid's drop
+up to the strap ends comes on top of that and is not included.
 
-The block draws 63.1 mW on the workload run at the typical corner (release
-1.2: 91.6 mW), by group:
+The block draws 66.0 mW on the workload run at the typical corner with
+clk_sys at 11.0 ns (release 2.0 at 12.0 ns: 63.1 mW), by group:
 
 ============================================  ========
 group                                         mW
 ============================================  ========
 SRAMs, 4.0 mW each added by sign-off          32.00
-SRAMs, their own view, gated                  6.05
-clock trees                                   8.61
-registers                                     12.56
-logic                                         3.93
+SRAMs, their own view, gated                  6.07
+clock trees                                   10.58
+registers                                     13.49
+logic                                         3.88
 ============================================  ========
 
 The SRAMs' own figure follows their traffic, since each macro pin is clocked
@@ -310,8 +317,8 @@ estimates, because the SRAM view has typical timing and power only.
 Views
 -----
 
-``make handoff`` on release 2.0's level (run by ``make signoff``) writes the
-views of the final layout into build/lp/flow/handoff,
+``make handoff`` on release 3.0's level (run by ``make signoff``) writes the
+views of the final layout into build/speed/flow/handoff,
 and views/README.rst describes each file. The timing models and the abstract
 are also committed in views/, and the whole sign-off run holds them to the
 views rebuilt from the layout.
@@ -322,35 +329,41 @@ view                  content                                  corners
 GDS                   the whole layout, SRAMs merged, pins
                       drawn on their metal
 abstract LEF          outline, pins and blockages
-Liberty               timing model of mode func, written       ss_100C_1v60,
-                      without the ports' driving cell and      tt_025C_1v80,
-                      load, one corner a session               ff_n40C_1v95
+Liberty               timing models of modes func and shift,   ss_100C_1v60,
+                      written without the ports' driving cell  tt_025C_1v80,
+                      and load, one corner a session           ff_n40C_1v95
 netlists              the final netlist, with and without
                       supply pins
 SPEF                  parasitics of sign-off's extraction      each of the three
-SDC                   modes func and shift, the budgets
-                      restated against the clock pins
+SDC                   modes func and shift for a parent that   each of the three
+                      reads the models, the budgets restated
+                      against the clock pins; mode shift for
+                      a parent that reads the netlist
 pin file              pin names, directions, layers, edges
                       and positions
 ====================  =======================================  =======================
 
 ``make check-handoff`` reads the LEF and each model in a small parent design
-and times the ports with the budgets above. For release 2.0 the parent's
-port slack was within 9 ps of the block's own at every corner, for example
-packet out setup 0.738 ns and packet in hold 0.318 ns at ss, and packet in
-hold 0.037 ns at ff.
+and times the ports with the budgets above, in both modes. For release 3.0
+the parent's port slack was within 12 ps of the block's own at every corner
+and in both modes, for example packet out setup 1.591 ns and packet in hold
+0.455 ns in mode func at ss, with one exception: cfg_awvalid's setup slack
+is 65 ps less in the parent than in the block at ss (39 ps at tt, within
+20 ps at ff), in both modes. The model is pessimistic there, so a parent loses
+that much margin on one control input and sees no false pass.
 
 Estimates and open items
 ------------------------
 
 - The SRAMs have typical timing only. Every arc through them, at every corner,
   is an estimate with a 10% derate, and so are the power and the IR drop.
-- clk_sys insertion is 3.38 ns on the sign-off extraction against 3.5 ns.
-  The margin of 0.12 ns rests on the tree's shape and can be used up by a
-  change of placement.
-- The power goal of release 2.0, 50.0 mW, is not met (63.1 mW).
-- The timing models are of mode func alone. In shift a parent times the block
-  from its netlist and SPEF. The resets, mtx_stop_req and the scan pins are
-  bounded inside the block and are not in the models.
+- clk_sys insertion is 2.99 ns on the sign-off extraction against 3.5 ns, the
+  grade's aim of 3.2 ns met. The trunk is laid out by the flow, so the figure
+  rests on the trunk's taps and balance and not on the tree builder's shape.
+- The power goal of release 3.0, 66.8 mW, is met with 0.8 mW to spare, and
+  the SRAM part of it is the specification's allowance, not a measurement.
+- The timing model of cfg_awvalid is 65 ps pessimistic at ss (above). The
+  resets, mtx_stop_req and the scan pins are bounded inside the block and are
+  not in the models.
 - No test patterns exist yet. The chains are checked only by shifting through
   them in simulation on the final netlist.

@@ -84,22 +84,22 @@ logic depth. No endpoint failed on SRAM read capture.
 
 The worst path of each of the ten worst groups:
 
-=================================  ======  ==============================  ========  =====  =====
-group                              slack   start, end                      levels    cell   wire
-=================================  ======  ==============================  ========  =====  =====
-clk_sys register to register       -0.442  align_shift_q[2], crc_q[22]     43        9.79   0.03
-packet-stream port (inputs)        -0.296  m_axis_tready, outstanding_q[1] 10        4.51   0.04
-packet-stream port (outputs)       +1.316  cfg_phase_q, cfg_phase          10        2.72   0.10
-SRAM read to clk_sys               +2.483  u_ram_b1_lo dout1[12],          6         1.67   0.04
+=================================  ======  ================================  ========  =====  =====
+group                              slack   start, end                        levels    cell   wire
+=================================  ======  ================================  ========  =====  =====
+clk_sys register to register       -0.442  align_shift_q[2], crc_q[22]       43        9.79   0.03
+packet-stream port (inputs)        -0.296  m_axis_tready, outstanding_q[1]   10        4.51   0.04
+packet-stream port (outputs)       +1.316  cfg_phase_q, cfg_phase            10        2.72   0.10
+SRAM read to clk_sys               +2.483  u_ram_b1_lo dout1[12],            6         1.67   0.04
                                            read_data_q[12]
-crossing clk_cfg to clk_sys        +2.576  tx_profile_q[2],                19        6.33   0.02
+crossing clk_cfg to clk_sys        +2.576  tx_profile_q[2],                  19        6.33   0.02
                                            remaining_q[7]
-crossing clk_sys to clk_cfg        +2.983  scan_lockup_1, ar_address_q[3]  2         0.23   0.01
-scan_en (test input)               +3.787  scan_en, g_entry[35] SCE        20        6.40   0.25
-AXI4-Lite port (outputs)           +4.282  r_data_q[27], cfg_rdata[27]     11        4.10   0.24
-SRAM input from clk_sys            +4.389  write_q[4], u_ram_hi csb0       11        4.89   0.06
-AXI4-Lite port (inputs)            +5.061  cfg_arvalid, ar_address_q[4]   7         3.24   0.19
-=================================  ======  ==============================  ========  =====  =====
+crossing clk_sys to clk_cfg        +2.983  scan_lockup_1, ar_address_q[3]    2         0.23   0.01
+scan_en (test input)               +3.787  scan_en, g_entry[35] SCE          20        6.40   0.25
+AXI4-Lite port (outputs)           +4.282  r_data_q[27], cfg_rdata[27]       11        4.10   0.24
+SRAM input from clk_sys            +4.389  write_q[4], u_ram_hi csb0         11        4.89   0.06
+AXI4-Lite port (inputs)            +5.061  cfg_arvalid, ar_address_q[4]      7         3.24   0.19
+=================================  ======  ================================  ========  =====  =====
 
 Levels count from the launching register's output and include the repair
 buffers. The FCS path has about 20 XOR gates in a chain, where a balanced
