@@ -96,9 +96,16 @@ r17    bce3eb3   r16's layout    -0.44     -9.51     +0.067    n/a        n/a   
                  at 11 ns on
                  release 2.0's
                  RTL
-r18    bce3eb3   release 3.0:    +1.13     0.00      +0.058    none       n/a    see r19      r18_release_3_0_layouts.rst
+r18    bce3eb3   release 3.0:    +1.13     0.00      +0.058    none       n/a    302,037      r18_release_3_0_layouts.rst
        to        RTL patch,                          (func,    (global
        9fe9e08   clk_sys trunk                       ff)       route)
                  trials, four
                  layouts to GDS
+r19    5ac73bd   make signoff    +1.10     0.00      +0.054    none       0      302,037      r19_release_3_0.rst
+                 from empty:                         (func,                         (cells)
+                 release 3.0,                        ff)
+                 SIGNOFF PASS;
+                 own checks
+                 pass but
+                 check-handoff
 =====  ========  ==============  ========  ========  ========  =========  =====  ===========  =================================

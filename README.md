@@ -7,24 +7,121 @@ into codeword payloads of 240 to 1,920 bytes for the FEC encoder. On receive it
 finds the GFP headers in the decoded payloads, descrambles, rebuilds frames
 that span codewords, checks the FCS and sends the good frames out on
 AXI4-Stream. It is one flat block in sky130hd at 83.33 MHz, with eight
-512x32 SRAMs, four clocks and a scan clock.
+512x32 SRAMs, four clocks and a scan clk, and release 3.0 is its 91 MHz speed
+grade (clk_sys at 11.0 ns).
 
 ![Routed layout](doc/images/eyrie_frm_routed.png)
 
-The picture shows the layout of release 2.0 (`make lp-picture`): the packet
-buffer on the west of rows A and B, the transmit pair in row A and the
+The picture shows the layout of release 3.0 (`make speed-picture`): the
+packet buffer on the west of rows A and B, the transmit pair in row A and the
 receive pair in row B on the east, the logic in the bands between them, and
 the clock roots with the clk_cfg registers in the north band under the
-clk_sys pin. Each SRAM's two clock gates, too small to see here, stand at
-its clock pins on its west edge and at its north-east corner (south-east for
-the flipped bank 1).
+clk_sys pin. The clk_sys trunk runs from the root down the channel between
+the packet buffer and the transmit pair to the band between the rows. Each
+SRAM's two clock gates, too small to see here, stand at its clock pins on its
+west edge and at its north-east corner (south-east for the flipped bank 1).
+
+## Release 3.0
+
+Release 3.0 is the 91 MHz speed grade: release 2.0's function and SRAM clock
+gates with clk_sys at 11.0 ns and clk_cfg at 22.0 ns, in a new layout at
+release 1.2's outline, signed off against its own locked limits
+(signoff/eyrie_frm_91.limits.toml) by signoff/eyrie_frm_91.toml. Its
+release run is r19, `make signoff` from an empty build folder on commit
+5ac73bd (runs/r19_release_3_0.rst): SIGNOFF PASS eyrie_frm_91, with 32
+checks passed and the lock, the goals (power 66.01 mW against 66.8 mW) and
+the record (17 figures) applying. make ended with exit 2 on one own check,
+check-handoff: the hand-off model of cfg_awvalid is 65 ps pessimistic at ss
+against the check's 20 ps (the open items below). Every other own check and
+every failure test passed in r19. The figures below are r19's unless a row
+names another run.
+
+What changed, and why. The locked bench at `+period_ns=11` passed on
+release 2.0's RTL, and its clk_sys-cycle bounds held (run r17): the
+stop-restart run took 44,866 to 47,782 of its 50,000 cycles on ten seeds,
+the one bound within 5%, the slowest restart 2,982 of 4,000 and the longest
+s_axis stall 270 of 1,500. Re-timed with the grade's constraints on its
+sign-off extraction, release 2.0's layout lost what each path group should
+(0.97 ns on clk_sys and packet ports, 0.47 ns on the SRAM reads, 1.94 ns on
+AXI4-Lite) and missed by 0.442 ns on 47 endpoints. Two logic cones set that:
+the reassembly's FCS, which synthesis had left as a chain of about 20 XOR
+gates, and the statistics counters' 32-bit carry from the event. One port path
+(m_axis_tready to the egress credit) missed its budget by 0.296 ns.
+speed/rtl.patch computes each FCS bit as one balanced parity tree, steps the
+counters' upper bits by the carry of the low seven, and steps the credit and
+queue counts by precomputed increments. No register moves, the interface is
+cycle for cycle release 2.0's, and each changed unit is proved equal to
+release 2.0's (`make speed-equiv-releases`, exit 0). With the same flow the
+change gained about 1.25 ns at global route.
+
+The clk_sys tree was laid out by hand above the tree builder (run r18). The
+builder alone made a binary top of seven levels, 3.70 ns at global route, and
+none of its own settings came under 3.5 ns. speed/clock_trunk.tcl gives the
+root mux two root buffers, one trunk buffer for each of 14 leaf taps of about
+240 sinks, placed under the clk_cfg region for the north band and at the foot
+of the channel under the root for the band between the SRAM rows, and hangs
+the 72 bank gates one stage early on the trunk wires. The builder completes
+two levels under each tap and a tree behind each gate, and
+speed/clock_balance.tcl evens the branches out with small delay stages.
+Detailed placement also gives each tie load its own cell, and the port
+buffers keep their size.
+
+Release 2.0 against release 3.0 (r16 and r19; power at
+tt_025C_1v80 on the workload, slack on the sign-off extraction, port slack
+from the block side of `make check-handoff`, clocks at ss from `make
+check-clocks` on the extraction; power and slack are estimates on the
+typical-only SRAM model):
+
+| figure | release 2.0 (r16) | release 3.0 (r19) |
+|---|---|---|
+| clk_sys, clk_cfg period | 12.0, 24.0 ns | 11.0, 22.0 ns |
+| setup slack, func at ss, tt, ff | +0.529, +3.424, +4.440 ns | +1.098, +3.323, +3.874 ns |
+| hold slack, func at ss, tt, ff | +0.222, +0.113, +0.067 ns | +0.199, +0.094, +0.054 ns |
+| setup slack, shift at ss, tt, ff | +10.789, +14.485, +15.918 ns | +11.869, +14.897, +16.278 ns |
+| hold slack, shift at ss, tt, ff | +0.457, +0.184, +0.095 ns | +0.526, +0.220, +0.107 ns |
+| port slack at ss (setup, hold), packet in | 2.720, 0.318 ns | 2.271, 0.455 ns |
+| packet out | 0.738, 0.431 ns | 1.591, 0.387 ns |
+| cfg_phase | 2.254, 2.872 ns | 2.282, 2.121 ns |
+| modem transmit | 6.510, 0.796 ns | 6.473, 0.743 ns |
+| modem receive | 6.696, 0.971 ns | 6.212, 0.875 ns |
+| control (AXI4-Lite) | 6.024, 1.178 ns | 5.107, 1.186 ns |
+| clk_sys insertion, skew | 3.381, 0.294 ns | 2.987, 0.353 ns |
+| clk_cfg insertion (from the clk_sys pin), skew | 3.266, 0.186 ns | 3.357, 0.083 ns |
+| clk_tx insertion, skew | 1.685, 0.095 ns | 1.899, 0.190 ns |
+| clk_rx insertion, skew | 2.062, 0.070 ns | 2.272, 0.093 ns |
+| clock slew at tt (worst register pin) | 122 ps | 136 ps |
+| power, total | 63.14 mW | 66.01 mW (goal 66.8) |
+| SRAMs, added by sign-off (8 x 4.0) | 32.00 mW | 32.00 mW |
+| SRAMs, their own view | 6.05 mW | 6.07 mW |
+| clock trees (clk_sys, clk_rx, clk_tx, clk_cfg) | 8.61 mW (7.47, 0.58, 0.30, 0.26) | 10.58 mW (9.40, 0.52, 0.38, 0.28) |
+| registers | 12.56 mW | 13.49 mW |
+| logic | 3.93 mW | 3.88 mW |
+| synthesized cells | 18,495 | 17,832 |
+| placed cells | 26,408 | 25,404 |
+| cell area | 305,673 um2 | 302,037 um2 |
+| utilization | 45.6% | 45.6% |
+| scan chains | 8, 702 to 703 flops | 8, 702 to 703 flops |
+| IR drop, 4 mW a SRAM | 0.12% | 0.14% |
+
+Building the releases. `make speed-flow` builds release 3.0 through the GDS
+and `make signoff` signs it off. `make rebuild-2.0` rebuilds release 2.0 from
+this checkout, checks its final DEF against run r16's digest (7c61e385) and
+runs its lock, design and bench checks, and `make signoff-2.0` is its whole
+sign-off. `make rebuild-1.2` rebuilds releases 1.0, 1.1 and 1.2 with their
+DEF digests checked (r07's, r09's and r11's) and runs release 1.2's lock,
+design and bench checks; `make signoff-1.2` is release 1.2's whole sign-off.
+On commit 56c3afa, whose layout scripts the release run's commit keeps,
+`make rebuild-2.0` rebuilt release 2.0 from synthesis to r16's final DEF
+(7c61e385) and passed its lock, design and bench checks (18 of 18), and `make
+rebuild-1.2` matched all five digests of releases 1.0, 1.1 and 1.2 and passed
+release 1.2's lock, design and bench checks, both in one build folder.
 
 ## Release 2.0
 
 Release 2.0 is the low-power derivative: exactly release 1.2's function, cycle
 for cycle at the ports, in a new layout with a clock gate at each SRAM clock
 pin. It is not signed off, because its power goal is not met. Its release
-run is r16, `make signoff` from an empty build folder on commit c6c9038
+run is r16, `make signoff` (now `make signoff-2.0`) from an empty build folder on commit c6c9038
 (runs/r16_release_2_0.rst): SIGNOFF OPEN, with 31 checks passed, lock and
 the record (17 figures) applying, and goals open on the one pending row, the
 power goal. make ended with exit 2 on one own check, test-equiv-final,
@@ -60,7 +157,11 @@ limit). What limits it is the fixed 32.0 mW and 12.6 mW of registers and 8.6
 mW of clock trees that have no load enable to gate: the datapath loads every
 cycle, and synthesis finds enables on only 256 more bits. Even gating all
 1,943 register bits with a load enable and never loading them would leave
-about 55 mW. The goal stands in signoff/pending with the best figure.
+about 55 mW. The goal stands in signoff/pending with the best figure. Not
+tried: load enables from the data-valid signals on the datapath's 3,519
+ungated flops (12.6 mW of registers in run r12), which would need an RTL
+change of the datapath; the three attempts changed only the gates and the
+clock cells.
 
 Release 1.2 against release 2.0 (r11 and r16; power at tt_025C_1v80 on the
 workload, slack on the sign-off extraction, clocks at ss from `make
@@ -101,13 +202,8 @@ ns, so every port is gated. The scan chains are stitched again, eight of 702 or 
 flops. `make sram-gate-check` finds each gate driving its pin alone, 12 to
 19 um from it.
 
-Building the releases. `make lp-flow` builds release 2.0 through the GDS,
-`make signoff` signs it off, and `make rebuild-1.2` rebuilds releases 1.0,
-1.1 and 1.2 from this checkout with every DEF digest checked (r07's, r09's
-and r11's, routed and final) and runs release 1.2's lock, design and bench
-checks. Beside run r14, in the same checkout and build folder, it matched all
-five digests and passed those three checks (bench 18 of 18) in 10 minutes.
-Release 1.2's whole sign-off is `make signoff-1.2`.
+Building release 2.0: `make lp-flow` builds it through the GDS, and `make
+signoff-2.0` signs it off (see the release 3.0 section for the rebuilds).
 
 ## Release 1.2
 
@@ -184,35 +280,38 @@ rebuild to r09's digests; the rest of r09 was not run again.
 
 ## Targets and results
 
-Release 2.0, run r16 unless a row names another run.
+Release 3.0, run r19 unless a row names another run; its limits are the 91
+MHz grade's.
 
-| target | specification | measured (release 2.0) | run | status |
+| target | specification | measured (release 3.0) | run | status |
 |---|---|---|---|---|
-| setup slack, every mode and corner, extracted, 5% OCV | 0 ns or more | +0.529 ns (func, ss_100C_1v60); shift +10.79 ns | r16 | met |
-| hold slack, every mode and corner | 0 ns or more | +0.067 ns (func, ff_n40C_1v95); shift +0.095 ns | r16 | met |
-| recovery and removal on every asynchronous reset pin | met at both corners | met in every mode and corner (sign-off slack) | r16 | met |
-| clock skew in each functional domain, SRAM pins included | 0.6 ns | clk_sys 0.294, clk_cfg 0.186, clk_tx 0.095, clk_rx 0.070 ns at ss, on the sign-off extraction | r16, check-clocks | met |
-| insertion delay | 3.5 ns; clk_cfg 4.0 ns from the clk_sys pin | clk_sys 3.381 ns, clk_cfg 3.266, clk_tx 1.685, clk_rx 2.062 ns at ss, on the sign-off extraction | r16, check-clocks | met |
-| clock slew | 150 ps at the typical corner; 0.75 ns in the constraints | 122 ps | r16, clocks | met |
-| outline | 46% in a 2:1 rectangle, long side north; die 5.83 to 5.95 mm2 | core 3,400.32 x 1,700.00 um, die 5.889 mm2, 45.6%; pins, rows and SRAM places as in release 1.2 | r16, goals | met |
-| signals on met1 to met4, power on met4 and met5 | no other layer | signals met1 to met4; supply met5 straps, met4, met1 rails | r16, routing | met |
-| static IR drop | 3% per rail, 4 mW per SRAM | 0.12% (2.08 mV), fed at the strap ends; at the SRAMs' measured power alone 0.10% on each rail (`make ir-measured`) | r16 | met |
-| DRC, LVS, antennas, routing | clean | 0 DRC errors, LVS clean, 0 antenna nets, 0 router violations | r16 | met |
-| equivalence and RTL comparison of the final netlist | proved | equiv and rtl pass (scan_en held 0); `make equiv-final` proves the final netlist equal to release 2.0's RTL, exit 0, and fails on release 1.2's netlist | r16 | met |
-| function against release 1.2 | the same at the ports | the locked bench passes unchanged; `make equiv-releases` proves each SRAM unit equal to release 1.2's with a model of the macro (eight proofs, exit 0); the whole design was undecided after 20 minutes | r16, r13 | met by unit |
-| bench runs | all pass | 18 of 18 on RTL; gatesim on the synthesized and final netlists (24 of 24); `rx_overflow_loss` (45 cases) passes on release 2.0's RTL | r16 | met |
-| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | r16 | met |
-| mutants | 85%, 70% in control | 28 of 30 (93.3%), 20 of 20 in control | r16 | met |
-| planted faults | each caught | 14 of 14, the three of release 2.0 among them | r16 | met |
-| SRAM clock gates | each macro pin clocked exactly in its selected cycles | 16 gates, each driving its pin alone within 25 um; every pin edge in a selected cycle from four-state, random and all-ones starts (`make lp-gate-check`); in the workload each pin's clocked cycles equal its selected ones | r16 | met |
-| carrier throughput | at least 1,200 Mb/s | 1,200 Mb/s (workload run) | r16 | met |
-| scan | eight chains, shift through every chain | 8 chains of 702 to 703 flops; every chain shifts on the final netlist | r16, scan-shift | met |
-| control outputs after reset, four states | none unknown | none, on RTL and the final netlist | r16, reset-x | met |
-| stop-restart run | under 50,000 clk_sys cycles; passes on RTL and the final netlist | 25 stops per modem clock; ten seeds on release 2.0's RTL in 41,395 to 43,686 cycles; seed 2 passes on the final netlist; 43,150 in sign-off's bench | r16, stop-restart | met |
-| hand-off views | views that a parent can read | slow, typical and fast models within 9 ps of the block's port slack in a parent design | r16, check-handoff | met |
-| size | about 28,000 placed cells (the plan's size section); ceiling 72,000 | 18,495 synthesized, 26,408 placed, 305,673 um2 of cells | r16 | met |
-| power (workload run, typical corner) | release 2.0's goal: at most 50.0 mW | 63.14 mW, 38.05 mW of it the SRAMs (32.00 added by sign-off), 8.61 the clock trees (estimate) | r16, r13 | not met, pending |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 31 checks passed, goals open on the power goal alone (signoff/pending); frozen and levels not applicable | r16 | open |
+| setup slack, every mode and corner, extracted, 5% OCV | 0 ns or more at clk_sys 11.0 ns | +1.098 ns (func, ss_100C_1v60); shift +11.869 ns | r19 | met |
+| hold slack, every mode and corner | 0 ns or more | +0.054 ns (func, ff_n40C_1v95); shift +0.107 ns | r19 | met |
+| recovery and removal on every asynchronous reset pin | met at both corners | met in every mode and corner (sign-off slack) | r19 | met |
+| clock skew in each functional domain, SRAM pins included | 0.6 ns | clk_sys 0.353, clk_cfg 0.083, clk_tx 0.190, clk_rx 0.093 ns at ss, on the sign-off extraction | r19, check-clocks | met |
+| insertion delay | 3.5 ns (the grade's plan aims at 3.2 ns for clk_sys); clk_cfg 4.0 ns from the clk_sys pin | clk_sys 2.987 ns, clk_cfg 3.357, clk_tx 1.899, clk_rx 2.272 ns at ss, on the sign-off extraction | r19, check-clocks | met |
+| clock slew | 150 ps at the typical corner; 0.75 ns in the constraints | 136 ps | r19, clocks | met |
+| port skew at port registers | sign-off's limits | clk_sys 0.21 ns of 0.5 in func; scan_clk 1.13 ns of 1.2 in shift (the clk_cfg registers) | r19, clocks | met |
+| outline | 46% in a 2:1 rectangle, long side north; die 5.83 to 5.95 mm2 | die 5.889 mm2, 45.6%; pins, rows and SRAM places as in release 1.2 | r19, goals | met |
+| signals on met1 to met4, power on met4 and met5 | no other layer | as specified | r19, routing | met |
+| static IR drop | 3% per rail, 4 mW per SRAM | 0.14% (2.60 mV); at the SRAMs' measured power 0.13% VDD, 0.12% VSS (`make ir-measured`) | r19 | met |
+| DRC, LVS, antennas, routing | clean | 0 DRC errors, LVS clean, 0 antenna nets, 0 router violations | r19 | met |
+| equivalence of the final netlist | proved | sign-off's equiv and rtl pass (22 FCS points on random cycles); `make equiv-final` proves the final netlist equal to release 3.0's RTL, exit 0 | r19 | met |
+| function against release 2.0 | the same at the ports | the locked bench passes unchanged at `+period_ns=11`; `make speed-equiv-releases` proves the three changed units equal to release 2.0's (exit 0) | r19 | met by unit |
+| bench runs at 11 ns | all pass | 18 of 18 on RTL; gatesim on the synthesized and final netlists (24 of 24); `rx_overflow_loss` passes on its seed | r19 | met |
+| the bench's clk_sys-cycle bounds at 11 ns | under each bound | stop-restart 44,866 to 47,782 of 50,000 (within 5%), restart 2,982 of 4,000, s_axis stall 270 of 1,500 | r19, speed-margins | met |
+| coverage | 90% of lines and branches | 100% of lines, 100% of branches | r19 | met |
+| mutants | 85%, 70% in control | 29 of 30 (96.7%), 20 of 20 in control | r19 | met |
+| planted faults | each caught | 14 of 14 | r19 | met |
+| SRAM clock gates | each macro pin clocked exactly in its selected cycles | 16 gates, each driving its pin alone within 20 um; `make lp-gate-check` on release 3.0's frm_sram | r19 | met |
+| carrier throughput | at least 1,200 Mb/s | 1,200 Mb/s (workload run at 11 ns) | r19 | met |
+| scan | eight chains, shift through every chain | 8 chains of 702 to 703 flops; every chain shifts on the final netlist | r19, scan-shift | met |
+| control outputs after reset, four states | none unknown | none, on RTL and the final netlist (the run's own clk_sys of 12 ns) | r19, reset-x | met |
+| stop-restart run | under 50,000 clk_sys cycles; passes on RTL and the final netlist | ten seeds on release 3.0's RTL at 11 ns in 44,866 to 47,782 cycles; seed 2 passes on the final netlist; 44,946 in sign-off's bench | r19, stop-restart | met |
+| hand-off views | views that a parent can read, modes func and shift | within 12 ps of the block's port slack in a parent at every corner in both modes, but cfg_awvalid 65 ps pessimistic at ss | r19, check-handoff | open |
+| size | ceiling 72,000 cells | 17,832 synthesized, 25,404 placed, 302,037 um2 of cells | r19 | met |
+| power (workload run at 11 ns, typical corner) | release 3.0's goal: at most 66.8 mW | 66.01 mW, 38.07 mW of it the SRAMs (32.00 added by sign-off), 10.58 the clock trees (estimate) | r19 | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS eyrie_frm_91, 32 checks passed, lock, goals and record applying | r19 | met |
 
 Slack, power and IR-drop figures rest on the typical-only SRAM model and are
 estimates.
@@ -220,35 +319,64 @@ estimates.
 ## What is closed and open
 
 Closed: the specification (doc/interface.rst, doc/plan.rst with release
-2.0's power section), the review table (doc/design_review.rst, with the
-release 2.0 plan's DR-14 to DR-19 and the change's RC-21 to RC-33) and the
-integration notes (doc/integration.rst); all RTL units; the reference model
-and the top-level testbench, locked since commit 036c72e; constraints for
-modes func and shift with a reason on every exception; the flow from
+2.0's power section and release 3.0's grade section), the review table
+(doc/design_review.rst, with the release 3.0 plan's DR-20 to DR-24 and the
+cases RC-34 to RC-43) and the integration notes (doc/integration.rst); all RTL
+units; the reference model and the top-level testbench, locked since commit
+036c72e; constraints for modes func and shift with a reason on every
+exception, and the 91 MHz grade's from one clk_sys period; the flow from
 synthesis to GDS (scan flops and eight chains with lockup latches, clock
-trees with the clk_cfg divider at the clk_sys root, repair in both modes and
+trees with the clk_cfg divider at the clk_sys root and, in release 3.0, a
+clk_sys trunk laid out ahead of the tree builder, repair in both modes and
 corners, routing on met1 to met4, an ECO stage and an antenna round on the
-routed layout, fill and the GDS merge); release 1.0's layout and the
-functional ECOs of releases 1.1 and 1.2 rebuilt from this checkout to their
-digests; release 2.0's RTL patch, its new layout with a gate at each SRAM
-clock pin, its configuration, planted faults and own checks; the hand-off
-views of release 2.0 and their check in a parent design; the project's own
-checks (floorplan and scan, supply layers, scan shift, four-state reset, the
-model's self-test, stop-restart for ten seeds on RTL and one on the netlist,
-the receive overflow run, clock skew and insertion and clock slew on the
-sign-off extraction, utilization, hand-off views, antennas, the final
-netlist's equivalence, the SRAM gates' bench and placement, the power
-breakdown, the IR drop at the SRAMs' measured power, release 2.0 against
-release 1.2 unit by unit), each seen to fail on a damaged input.
+routed layout, fill and the GDS merge); release 1.0's layout, the functional
+ECOs of releases 1.1 and 1.2 and release 2.0 rebuilt from this checkout to
+their digests; release 3.0's RTL patch, its new layout, configuration and
+own checks; the hand-off views of release 3.0 in modes func and shift and
+their check in a parent design; the project's own checks (floorplan and
+scan, supply layers, scan shift, four-state reset, the model's self-test,
+stop-restart for ten seeds on RTL and one on the netlist, the bench's cycle
+bounds at the grade's period, the receive overflow run, clock skew and
+insertion and clock slew on the sign-off extraction, utilization, hand-off
+views, antennas, the final netlist's equivalence, the SRAM gates' bench and
+placement, the power breakdown, the IR drop at the SRAMs' measured power,
+release 2.0 against release 1.2 and release 3.0 against release 2.0 unit by
+unit), each seen to fail on a damaged input.
 
 RTL freeze: rtl/ is release 1.0's RTL, frozen at commit 2d1b68b. Later RTL
-changes are patches: in eco/ for the functional ECOs, and lp/rtl.patch for
-release 2.0, applied by make to a copy.
+changes are patches: in eco/ for the functional ECOs, lp/rtl.patch for
+release 2.0 and speed/rtl.patch for release 3.0, applied by make to a copy.
 
 Open: signoff/pending holds one row, release 2.0's power goal (63.14 mW
 against 50.0 mW after three attempts, run r13; what limits it is in the
-release 2.0 section). These weaknesses are known and listed:
+release 2.0 section). Release 3.0 has none. These weaknesses are known and
+listed:
 
+- `make check-handoff` fails on one port of release 3.0: the hand-off model
+  of cfg_awvalid gives 65 ps less setup slack than the block's own timing at
+  ss (39 ps at tt), in modes func and shift alike, against the check's 20 ps.
+  The model is pessimistic there, so a parent is not misled into a miss, but
+  the cause inside the model writer is not found. It depends on the layout
+  (an earlier layout of the grade was within 20 ps, release 2.0's within 9
+  ps), and keeping the port's buffer at its placed size took it from 74 to
+  56 ps on one layout. The check was not changed.
+- `make speed-rx-overflow-loss` (release 1.2's run `rx_overflow_loss` at 11
+  ns) passes on its seed, 13, but its full-buffer cases assume the first lost
+  word no later than word 378, which holds at 12 ns; at 11 ns it comes at
+  words 406 to 411, and 9 of 15 other seeds fail on the snapshot (review
+  finding RC-39). The bench is locked in this release, so the run is not
+  changed; the RTL counts each overflow within 3 to 4 cycles, as the
+  interface allows.
+- The locked bench's stop-restart run comes within 5% of its bound at 11 ns
+  (47,782 of 50,000 clk_sys cycles on seed 9), and its first line prints the
+  default period of 12 ns before reading `+period_ns`; sign-off's own count
+  confirms 11 ns.
+- The review's cases with both modem clocks at 20 MHz for the shortest reset,
+  a clk_rx gap between 176 and 187 ns, and the first cycle after a soft
+  reset are not covered by a committed check (doc/design_review.rst, RC-34 to
+  RC-36). `make reset-x` runs its own clk_sys of 12 ns. The release proof of
+  the reassembly builds it with its default of 32 descriptor entries, while
+  the block has 64.
 - The locked bench does not see the SRAM pin edges: a plain AND in place of
   each SRAM gate passes all twelve runs, since the SRAM model takes pulses of
   zero width (review finding RC-31). `make lp-gate-check` covers it outside
@@ -256,107 +384,104 @@ release 2.0 section). These weaknesses are known and listed:
   change of scan_en while a clock is high (RC-27) and the order of the gated
   pin in the bench's second simulator (RC-32) were worked only in the
   review's scratch runs.
+- Sign-off's equivalence check of release 3.0 leaves 22 of 17,516 compare
+  points, bits of the reassembly's FCS register, to 20,000 random cycles
+  rather than a proof, since the FCS is now one wide parity tree a bit; `make
+  equiv-final` proves the final netlist equal to release 3.0's RTL (exit 0).
 - The equivalence of release 2.0 with release 1.2 is proved unit by unit,
   for the four units that hold SRAMs, with a behavioural model of the macro
   that writes and reads at the rising edge; with the macros compared at their
   pins the releases differ only at the sixteen clock pins. The whole design
-  with the model was undecided after 20 minutes (exit 2).
-- clk_sys insertion is 3.381 ns on the sign-off extraction against 3.5 ns.
-  The tree builder moved it between 3.20 and 4.10 ns at global route with the
-  gates' handling alone (run r13), so a change of placement can use up the
-  margin.
-- Mutants: 28 of 30 and 20 of 20 in control logic (run r16, as in r11). The two
-  survivors are the Gray copy's clear at release, stuck at 0 (frm_tx_buffer),
-  and the packet buffer's read enable stuck at 1 as the condition of its bank
-  register. tb/README.rst argues for each that no sequence at the ports within
-  the specification shows it, so no test answers them; neither argument is
-  proved by a tool. The run `rx_overflow_loss` is not one of the sign-off
-  bench's twelve runs (its limit), so coverage and mutants do not count it;
-  the count's logic is exercised in the sign-off runs only by `stalls` and
+  with the model was undecided after 20 minutes (exit 2). Release 3.0 against
+  2.0 is proved for the three units that it changes.
+- Mutants: 29 of 30 and 20 of 20 in control logic at 11 ns (run r19; 28 of
+  30 in release 2.0). The survivor is the Gray copy's clear at release, stuck
+  at 0 (frm_tx_buffer); the packet buffer's read enable, release 2.0's second
+  survivor, is killed at 11 ns. tb/README.rst argues that no sequence at the
+  ports within the specification shows the survivor, so no test answers it;
+  the argument is not proved by a tool. The run `rx_overflow_loss` is not one of the sign-off bench's
+  twelve runs (its limit), so coverage and mutants do not count it; the
+  count's logic is exercised in the sign-off runs only by `stalls` and
   `rx_ready_mid_codeword`.
 - The receive overflow cases with a full buffer run clk_rx at 2.2 ns, outside
   the interface's rates, because delineation outruns the port at any legal
-  rate, and place an event only near, not on, the first lost word. The
-  snapshot lands 9 to 13 clk_sys cycles after that word, so a count a few
-  cycles late passes. The drain cases (RC-17) return clk_rx at 50 MHz only
-  and send one or two codewords; how many of a longer run sent during the
-  drain are counted (RC-20, about every other one in a probe run) is not
-  checked. The 32-bit wrap of RX_OVERFLOW is not reached (RC-13). A static hazard in the synthesized
-  enable of the two-bit count at an rx_rst_n edge is not excluded (RC-19).
-- R7's SOFT_RESET_SYS cases always include a declared loss, and the bench
-  reads the port's ready time there from the loss rules; no case has
-  SOFT_RESET_SYS with clk_rx stopped and no loss. The bench reads "8 clk_sys
-  plus 8 clk_rx cycles" as 8 clk_sys edges and then 8 clk_rx edges.
-- The bench case for a return while 16 codewords are held (RC-3) cannot
-  reach that state at a return, since every return resets the buffer as a
-  unit; the short codewords around the ready moment (RC-4) bound the bad
-  codewords rather than count them. The rule that a codeword is stored two
-  clk_rx edges after its `mrx_last` lives in the bench, not in the model.
+  rate, and place an event only near, not on, the first lost word. The drain
+  cases (RC-17) return clk_rx at 50 MHz only and send one or two codewords;
+  how many of a longer run sent during the drain are counted (RC-20) is not
+  checked. The 32-bit wrap of RX_OVERFLOW is not reached (RC-13). A static
+  hazard in the synthesized enable of the two-bit count at an rx_rst_n edge is
+  not excluded (RC-19).
+- R7's SOFT_RESET_SYS cases always include a declared loss; no case has
+  SOFT_RESET_SYS with clk_rx stopped and no loss. The bench case for a return
+  while 16 codewords are held (RC-3) cannot reach that state at a return. The
+  rule that a codeword is stored two clk_rx edges after its `mrx_last` lives
+  in the bench, not in the model.
 - No bench run toggles scan_clk, so scan is covered by the scan shift
   simulation on the final netlist alone. No test patterns exist.
 - The stop-restart run's bound of 50,000 clk_sys cycles is measured, not
   proven: its count of stops and its traffic are fixed and only the phases are
   random.
-- The derivation compares endpoints on random patterns; 118 endpoints that
-  seldom toggle are trusted on them, and only the equivalence proofs of the
-  final netlist settle the result. It adds and removes flip-flops only, and
-  places cells at the mean of their pins without timing. files.synth of
-  release 1.2 is the synthesis of its patched sources, not release 1.1's
-  netlist with the change, since the change names layout nets; sign-off's
-  equivalence check proves the final netlist equal to it. Release 1.1 keeps
-  its drawn stage, which the derivation reproduces in function but not in
-  cells, names or places.
+- Release 1.2's derivation compares endpoints on random patterns, and
+  release 1.1 keeps its drawn stage, which the derivation reproduces in
+  function but not in cells, names or places.
 - A gate stuck open is a power fault and not a functional one, so the bench
   cannot catch it; only the power figure would show it.
 - The router's own antenna check credits the driver's diffusion to nets into
   SRAM pins, where sign-off does not, so OpenROAD's check of the routed DEF
   stands in for it in the flow (tools/README.rst).
-- The timing models are of mode func alone; the resets, mtx_stop_req and the
-  scan pins are bounded inside the block and are left out of the parent check.
+- The resets, mtx_stop_req and the scan pins are bounded inside the block by
+  a maximum delay and are left out of the timing models.
 
 ## How to build and test
 
 The repository holds the frozen design, release 1.0, the later functional
-releases as ECOs in eco/ on the layout of the release before, and release
-2.0 in lp/. An ECO's folder has an RTL patch and a test patch, which make
+releases as ECOs in eco/ on the layout of the release before, release 2.0 in
+lp/ and release 3.0, the 91 MHz grade, in speed/. An ECO's folder has an RTL patch and a test patch, which make
 applies in order with those of the ECOs before it to a copy of rtl/, tb/,
 model/ and design.json under build/eco/NAME/src, and a level.mk that gives
 its layout stage. Release 2.0's sources are release 1.2's with lp/rtl.patch
 on top, in build/lp/src, and its layout is a new one by release 1.0's flow in
-build/lp/flow with lp/settings.tcl on top of flow/settings.tcl. Each release
-has its own sign-off configuration: signoff/eyrie_frm.toml (1.0),
-eyrie_frm_rx_start.toml (1.1), eyrie_frm_rx_overflow.toml (1.2) and
-eyrie_frm_lp.toml (2.0). They share signoff/eyrie_frm.shared.toml and
-include the locked limits unchanged; an ECO's configuration adds a [frozen]
-table on the layout it was applied to, and each release has goals of its
-own.
+build/lp/flow with lp/settings.tcl on top of flow/settings.tcl. Release
+3.0's sources are release 2.0's with speed/rtl.patch, in build/speed/src,
+with clk_sys at 11.0 ns in their design description and `+period_ns=11` on
+every bench run; its layout is built in build/speed/flow with its own
+constraints (speed/constraints) and speed/settings.tcl. Each release has its
+own sign-off configuration: signoff/eyrie_frm.toml (1.0),
+eyrie_frm_rx_start.toml (1.1), eyrie_frm_rx_overflow.toml (1.2),
+eyrie_frm_lp.toml (2.0) and eyrie_frm_91.toml (3.0). They share
+signoff/eyrie_frm.shared.toml and include the locked limits unchanged
+(release 3.0 the grade's, signoff/eyrie_frm_91.limits.toml); an ECO's
+configuration adds a [frozen] table on the layout it was applied to, and each
+release has goals of its own.
 
 The test command, which CI runs on a clean checkout:
 
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on release
-2.0's configuration and sources, the model's self-test, release 2.0's flow
+3.0's configuration and sources, the model's self-test, release 3.0's flow
 through detailed placement with its checks in both modes (no unconstrained
 endpoint, no constraint that matches nothing, legal macros, every supply
 connected), equivalence of the placed netlist with the RTL, `signoff run
 --early` on the placed DEF, and the floorplan, scan and supply-layer check
 together with its tests on damaged layouts. CI does not build the released
-layout. On a clean clone of commit 32edf94 with an empty HOME, `.ci/run`
-passed in 10 minutes 25 seconds; on commit 61be1e9 it had passed in 8
-minutes 44 seconds beside release run r14 (bench, coverage and mutants 369
-s, the flow part and its checks about 2 minutes).
+layout. On a clean clone of commit e045097 with an empty HOME, `.ci/run`
+passed in 9 minutes 56 seconds beside release run r19.
 
 The whole flow and sign-off run outside CI with `make signoff`. It builds
-release 2.0 through the GDS (`make lp-flow`), runs the sign-off extraction
+release 3.0 through the GDS (`make speed-flow`), runs the sign-off extraction
 alone, builds the hand-off views on it, runs the sign-off command with the
 committed record compared, and then the project's own checks and their
 failure tests. `make signoff-record` renews runs/signoff.csv after a change
-that moves the main figures. `make rebuild-1.2` rebuilds releases 1.0, 1.1
-and 1.2 with their DEF digests checked and runs release 1.2's lock, design
-and bench checks, `make signoff-1.2` is release 1.2's whole sign-off, and
-`make equiv-releases` proves release 2.0's SRAM units equal to release 1.2's
-(about 18 minutes on 4 threads).
+that moves the main figures. `make rebuild-2.0` rebuilds release 2.0 with
+its final DEF digest checked and runs its lock, design and bench checks, and
+`make signoff-2.0` is its whole sign-off. `make rebuild-1.2` does the same
+for releases 1.0, 1.1 and 1.2, and `make signoff-1.2` is release 1.2's whole
+sign-off. `make equiv-releases` proves release 2.0's SRAM units equal to
+release 1.2's (about 18 minutes on 4 threads), and `make
+speed-equiv-releases` release 3.0's three changed units equal to release
+2.0's. `make speed-margins` runs the bench with the grade's cycle monitor,
+and `make retime-2.0` re-times release 2.0's layout at 11 ns (run r17).
 
 Release 1.0 alone: `make base` gives its routed layout, `make final` its GDS
 in build/flow/final, and `make signoff-level` signs it off with
@@ -368,13 +493,16 @@ Single stages of the frozen design: `make synth`, `floorplan`, `pdn`, `scan`,
 `place`, `stitch`, `dpl`, `cts`, `grt`, `drt`, `eco`, `antenna`, `final`.
 On a level, `make ECO_NAME=NAME TARGET` (for example `make
 ECO_NAME=rx_overflow eco-report`), and `make eco-sources-NAME` for the
-patched sources alone; `make lp-sources` for release 2.0's. `make
+patched sources alone; `make lp-sources` for release 2.0's and `make speed-sources` for release
+3.0's. `make
 rx-overflow-loss` runs the bench run `rx_overflow_loss` on release 1.2's
-sources and `make lp-rx-overflow-loss` on release 2.0's. `make report` gives
+sources, `make lp-rx-overflow-loss` on release 2.0's and `make
+speed-rx-overflow-loss` on release 3.0's at 11 ns. `make report` gives
 placed timing and congestion, `make clock-stages` the stages of the latest
 clk_sys sinks, `make power-sources` the sign-off feed points, and `make
-lp-picture` the picture above. A stage is rebuilt when the content of a
-script, setting or source that it reads changes.
+speed-picture` the picture above (`make lp-picture` release 2.0's). A
+stage is rebuilt when the content of a script, setting or source that it
+reads changes.
 
 ## Tools
 
@@ -396,6 +524,7 @@ Verilator runs the testbench as sign-off does.
 | flow/ | one script per stage, settings and make rules of the frozen design |
 | eco/ | one folder per functional ECO: RTL and test patches, layout stage, planted faults |
 | lp/ | release 2.0: its RTL patch, layout settings and gate placement, planted faults and own checks |
+| speed/ | release 3.0, the 91 MHz grade: its RTL patch, constraints, clk_sys trunk, layout settings, re-timing and own checks |
 | scripts/ | the project's own checks: floorplan and scan, clocks, slew, utilization, hand-off views, simulations |
 | tools/ | tool commands, router options, synthesis script and versions |
 | signoff/ | sign-off configuration, locked limits and open items |
