@@ -27,6 +27,11 @@ ifdef SPEED_LEVEL
 include speed/level.mk
 endif
 
+# release 2.1's own stages, in a make with its level's variables
+ifdef LP2_LEVEL
+include lp2/level.mk
+endif
+
 # functional ECOs on release 1.0's layout, one level each
 include eco/eco.mk
 
@@ -41,6 +46,9 @@ include scripts/sim.mk
 # release 3.0, the 91 MHz speed grade: release 2.0's function in a new
 # layout at clk_sys 11.0 ns
 include speed/speed.mk
+
+# release 2.1, release 2.0 with load enables and clock gates on the datapath
+include lp2/lp2.mk
 
 SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
 SIGNOFF_JOBS ?= 8

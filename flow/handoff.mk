@@ -121,3 +121,15 @@ test-check-handoff: $(HANDOFF_DIR)/manifest.txt $(HANDOFF_CHECK_FILES) $(HANDOFF
 	  done || exit 1; \
 	  echo "handoff check: fails on $$file in mode $$mode as expected"; \
 	done
+
+# An input's setup slack against the load on an output port whose net its
+# path shares, to compare with the hand-off model (run r20)
+LOAD_PORT ?= cfg_awready
+LOAD_INPUT ?= cfg_awvalid
+.PHONY: handoff-port-load
+handoff-port-load: $(HANDOFF_DIR)/manifest.txt
+	@for corner in slow typical; do \
+	  LOAD_PORT=$(LOAD_PORT) LOAD_INPUT=$(LOAD_INPUT) CORNER=$$corner $(PNR) scripts/handoff_port_load.tcl \
+	    > $(LOG_DIR)/handoff_port_load_$$corner.log 2>&1 || { tail -5 $(LOG_DIR)/handoff_port_load_$$corner.log; exit 1; }; \
+	  grep '^port load: ' $(LOG_DIR)/handoff_port_load_$$corner.log; \
+	done

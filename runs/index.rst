@@ -108,4 +108,9 @@ r19    5ac73bd   make signoff    +1.10     0.00      +0.054    none       0     
                  own checks
                  pass but
                  check-handoff
+r20    4334bf5   r19's layout    n/a       n/a       n/a       n/a        n/a    302,037      r20_handoff_cfg_awvalid.rst
+                 and views:                                                         (cells)
+                 cfg_awvalid's
+                 model against
+                 the port load
 =====  ========  ==============  ========  ========  ========  =========  =====  ===========  =================================
