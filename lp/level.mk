@@ -43,7 +43,7 @@ power-breakdown: $(FINAL_DIR)/$(DESIGN_NAME).v scripts/power_breakdown.py
 	@mkdir -p $(FLOW_DIR)/reports
 	@python3 scripts/power_breakdown.py $(POWER_RUN) $(FINAL_DIR)/$(DESIGN_NAME).v > $(FLOW_DIR)/reports/power_breakdown.txt \
 	  || { cat $(FLOW_DIR)/reports/power_breakdown.txt; exit 1; }
-	@grep -E '^(power breakdown|total|  )' $(FLOW_DIR)/reports/power_breakdown.txt
+	@grep -E '^(power breakdown|total|part|registers:|  )' $(FLOW_DIR)/reports/power_breakdown.txt
 
 # The same on a copy of the run's instance table without its clkbuf_16
 # cells must find that the groups no longer add up.

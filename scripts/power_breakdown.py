@@ -13,8 +13,11 @@ Groups:
       between its two clock pins by their edges (the view gives both pins the
       same energy per edge and no other pin internal power)
   sram/added  what the configuration adds to each macro (power.macro_mw)
-  clock/ROOT  cells that carry a clock, from each clock mux's output
-  registers/UNIT  flops and latches, by the unit their name gives
+  clock/ROOT/PART  cells that carry a clock, from each clock mux's output:
+      gates (clock gates), delay (the trunk's delay stages, clock_delay_N)
+      and buffers (every other buffer and inverter of the tree)
+  registers/UNIT/gated, registers/UNIT/free  flops and latches, by the unit
+      their name gives, behind a clock gate or on a free clock
   logic/UNIT  the rest, each cell with the unit of the nearest register
       whose inputs it drives (found backwards from every register at once)
 
@@ -141,11 +144,21 @@ def main():
                     if q in output_pins(cell):
                         queue.append(out)
 
-    # each register's unit, and the logic in front of it
+    # each register's unit, and whether a clock gate stands in front of it
     register_unit = {}
+    gated = {}
     for name, (cell, pins) in instances.items():
         if SEQUENTIAL.match(cell) and name not in clock_domain:
             register_unit[name] = unit_of(name) or "top"
+            net = pins.get("CLK") or pins.get("GATE_N") or pins.get("GATE")
+            behind = False
+            while net in driver and driver[net] in clock_domain:
+                source_cell = instances[driver[net]][0]
+                if "dlclkp" in source_cell:
+                    behind = True
+                    break
+                net = next((n for q, n in instances[driver[net]][1].items() if q in CLOCK_INPUTS), None)
+            gated[name] = behind
     logic_unit = {}
     frontier = []
     for name, unit in register_unit.items():
@@ -183,9 +196,10 @@ def main():
             groups[f"sram/{name.rsplit('/', 1)[0]}/other"] += switching + leakage
             macro_mw_liberty += total * 1000
         elif name in clock_domain:
-            groups[f"clock/{clock_domain[name]}"] += total
+            part = "gates" if "dlclkp" in cell else "delay" if name.startswith("clock_delay_") else "buffers"
+            groups[f"clock/{clock_domain[name]}/{part}"] += total
         elif name in register_unit:
-            groups[f"registers/{register_unit[name]}"] += total
+            groups[f"registers/{register_unit[name]}/{'gated' if gated[name] else 'free'}"] += total
         elif name in logic_unit:
             groups[f"logic/{logic_unit[name] or 'top'}"] += total
         else:
@@ -207,6 +221,17 @@ def main():
     for key, value in sorted(totals.items()):
         print(f"{'total ' + key:56s} {value:8.3f}")
     print(f"{'total':56s} {summed:8.3f}")
+    parts = collections.defaultdict(float)
+    for key, value in rows:
+        fields = key.split("/")
+        if fields[0] == "clock":
+            parts[f"clock {fields[1]} {fields[-1]}"] += value
+        elif fields[0] == "registers":
+            parts[f"registers {fields[-1]}"] += value
+    for key, value in sorted(parts.items()):
+        print(f"{'part ' + key:56s} {value:8.3f}")
+    counts = collections.Counter("gated" if gated[name] else "free" for name in register_unit)
+    print(f"registers: {counts['gated']} behind clock gates, {counts['free']} on free clocks")
 
     # Each port's cycles are those of its clock ahead of any gate: the gate's
     # clock input where the pin has a gate, else the pin itself.
