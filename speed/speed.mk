@@ -59,6 +59,19 @@ lp-digest: lp-flow
 rebuild-2.0: lp-digest
 	signoff run $(LP_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/rebuild_2_0
 
+# Release 3.0 rebuilt from this checkout: its final DEF must be run r19's,
+# and its lock, design and bench checks pass.
+SPEED_FINAL_SHA256 = 87230aaa419fc4372a1263ff9c41b051aa0e1f922f1e9967bd6961c33e1ef96c
+.PHONY: rebuild-3.0 speed-digest
+speed-digest: speed-flow
+	@digest=$$(sha256sum $(SPEED_DIR)/flow/final/$(DESIGN_NAME).def | cut -d' ' -f1); \
+	  if [ "$$digest" != "$(SPEED_FINAL_SHA256)" ]; then \
+	    echo "release 3.0 final: DEF $$digest differs from the released $(SPEED_FINAL_SHA256)"; exit 1; fi; \
+	  echo "release 3.0 final: DEF $$digest, as released"
+
+rebuild-3.0: speed-digest
+	signoff run $(SPEED_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/rebuild_3_0
+
 # How close the bench's clk_sys-cycle bounds come at the grade's period: every
 # run of the design description, the ten stop-restart seeds and
 # rx_overflow_loss, each on the locked bench with the monitor beside it
