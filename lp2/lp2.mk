@@ -40,6 +40,9 @@ lp2-picture: lp2-flow
 lp2-rx-overflow-loss: lp2-sources
 	$(MAKE) --no-print-directory $(lp2_level) rx-overflow-loss
 
+# register activity on the workload, for the bank table
+include lp2/activity/activity.mk
+
 # the locked bench on release 2.1's RTL
 lp2-bench: lp2-sources
 	signoff run $(LP2_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(LP2_DIR)/signoff/bench
