@@ -22,3 +22,6 @@ test-check-port-nets: $(FLOW_DIR)/final/$(DESIGN_NAME).odb $(PORT_NETS_DAMAGE)
 	@echo "port net check: fails on $(PORT_NETS_DAMAGE) as expected"
 
 LEVEL_OWN_CHECKS += check-port-nets test-check-port-nets
+
+# The clock tree step copies the bank gates to their register clusters.
+$(FLOW_DIR)/8_cts.odb: $(call content,lp2/gate_copies.tcl)

@@ -46,3 +46,22 @@ include lp2/activity/activity.mk
 # the locked bench on release 2.1's RTL
 lp2-bench: lp2-sources
 	signoff run $(LP2_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(LP2_DIR)/signoff/bench
+
+# Release 2.0's routed layout re-timed at ss on its sign-off extraction, bank
+# by bank, with a bank gate's clock pin seeing the edge 0.6 ns early (a gate
+# at a leaf of the builder's tree) and 1.0 ns early (on release 3.0's trunk),
+# and the enable slack of every bank that release 2.1 gates (run r21)
+RETIME_BANKS_DIR = $(LP2_DIR)/retime
+RETIME_BANK_LOSSES = 0.6 1.0
+.PHONY: retime-banks
+retime-banks: lp-flow
+	@mkdir -p $(RETIME_BANKS_DIR)
+	@for loss in $(RETIME_BANK_LOSSES); do \
+	  FLOW_DIR=$(LP_DIR)/flow FLOW_SETTINGS=lp/settings.tcl RETIME_LAYOUT=$(LP_DIR)/flow/final/$(DESIGN_NAME).odb \
+	    RETIME_SPEF=$(RETIME_EXTRACTION)/ss_100C_1v60.spef RETIME_LOSS=$$loss BANK_GATE_EXTRA_SETUP=0.1 \
+	    RETIME_OUT=$(RETIME_BANKS_DIR)/banks_$$loss.tsv $(PNR) lp2/retime_banks.tcl > $(RETIME_BANKS_DIR)/banks_$$loss.log 2>&1 \
+	    || { tail -5 $(RETIME_BANKS_DIR)/banks_$$loss.log; exit 1; }; \
+	  python3 lp2/retime_join.py lp2/banks.csv $(RETIME_BANKS_DIR)/banks_$$loss.tsv > $(RETIME_BANKS_DIR)/join_$$loss.txt \
+	    || { cat $(RETIME_BANKS_DIR)/join_$$loss.txt; exit 1; }; \
+	  echo "loss $$loss ns:"; head -6 $(RETIME_BANKS_DIR)/join_$$loss.txt; tail -1 $(RETIME_BANKS_DIR)/join_$$loss.txt; \
+	done

@@ -3,3 +3,11 @@
 source lp/settings.tcl
 
 set ::env(PRE_DETAIL_PLACE_TCL) lp2/detail_place.tcl
+
+# clock tree
+# The bank gates are copied to their register clusters ahead of the tree
+# builder, which then builds trees on the clock roots alone (doc/plan.rst,
+# release 2.1).
+set ::env(PRE_CTS_TCL) lp2/gate_copies.tcl
+set ::env(CLOCK_GATE_LOADS) 10
+set ::env(CLOCK_GATE_SPAN) 40
