@@ -5,6 +5,10 @@ usage: equiv_check.py NETLIST FILE_LIST STAGES_DIR FOLDER
 
 The reference is written by gatesyn without scan_out from the sources that
 synthesis read, the netlist is copied without scan_out, and scan_en is held low.
+Copies of a clock gate that the layout made (NAME_copyN beside NAME) are
+merged back into their gate, each after its clock, enable and test enable
+nets are found to come from the gate's own, through buffers; eqcheck pairs every latch of the
+netlist with one of the reference and would leave the copies unpaired.
 """
 
 import os
@@ -44,6 +48,60 @@ def without_scan_out(source, target):
         handle.write(text)
 
 
+def merge_gate_copies(path):
+    """Fold each layout copy of a clock gate into its gate, in place."""
+    with open(path) as handle:
+        text = handle.read()
+    statement = re.compile(r"^[ \t]*(sky130_fd_sc_hd__\w+)\s+(\\\S+|\w+)\s*\((.*?)\);[ \t]*\n", re.M | re.S)
+    pin = re.compile(r"\.(\w+)\(\s*(\\\S+ |[^()\s]+)\s*\)")
+    through = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*|inv|clkinv)_\d+$")
+    gates = {}
+    driver = {}
+    for match in statement.finditer(text):
+        cell, name = match.group(1), match.group(2).lstrip("\\")
+        pins = {each: net.strip() for each, net in pin.findall(match.group(3))}
+        if through.match(cell):
+            output = pins.get("X") or pins.get("Y")
+            if output and "A" in pins:
+                driver[output] = (pins["A"], "inv" in cell)
+        if re.match(r"sky130_fd_sc_hd__s?dlclkp_\d+$", cell):
+            gates[name] = (match, pins)
+
+    # a net back through buffers and inverter pairs to the net that feeds them
+    def source(net):
+        inverted = False
+        for _ in range(64):
+            if net not in driver:
+                break
+            net, inverts = driver[net]
+            inverted ^= inverts
+        return net, inverted
+
+    copies = {name: entry for name, entry in gates.items() if re.search(r"_copy\d+$", name)}
+    assigns = []
+    originals = set()
+    for name, (match, pins) in copies.items():
+        original = re.sub(r"_copy\d+$", "", name)
+        if original not in gates:
+            sys.exit(f"equiv: gate copy {name} has no gate {original}")
+        original_pins = gates[original][1]
+        for each in ("CLK", "GATE", "SCE"):
+            if each not in pins or each not in original_pins or source(pins[each]) != source(original_pins[each]):
+                sys.exit(f"equiv: gate copy {name} reads {each} from another source than {original}")
+        assigns.append(f"  assign {pins['GCLK']} = {original_pins['GCLK']} ;\n")
+        originals.add(original)
+    spans = sorted((entry[0].span() for entry in copies.values()), reverse=True)
+    for start, end in spans:
+        text = text[:start] + text[end:]
+    end = text.rfind("endmodule")
+    if end < 0:
+        sys.exit(f"equiv: no endmodule in {path}")
+    text = text[:end] + "".join(assigns) + text[end:]
+    with open(path, "w") as handle:
+        handle.write(text)
+    return len(copies), len(originals)
+
+
 def main():
     if len(sys.argv) != 5:
         sys.exit(__doc__)
@@ -73,6 +131,9 @@ def main():
         command += ["--lib", library]
     subprocess.run(command + sources, check=True)
     without_scan_out(netlist, os.path.join(inputs, "netlist.v"))
+    copies, gates = merge_gate_copies(os.path.join(inputs, "netlist.v"))
+    if copies:
+        print(f"equiv: {copies} gate copies merged into {gates} gates")
 
     # An x, undriven net or case pragma in the RTL is free in the reference,
     # and the netlist may hold any value there (gatesyn help ref).
