@@ -4,11 +4,16 @@ set flow_dir $::env(FLOW_DIR)
 set mode $::env(MODE)
 
 read_db $flow_dir/$::env(STAGE_IN).odb
-set ::env(TIMING_CORNERS) {slow fast}
-source flow/libraries.tcl
 # The port budgets follow the mean arrival of the built trees.
-set ::clock_tree_built 1
-read_sdc $::env(CONSTRAINTS_DIR)/eyrie_frm_$mode.sdc
+if {[info exists ::env(REPAIR_SCENES)] && $::env(REPAIR_SCENES)} {
+  source flow/scenes.tcl
+  set_mode $mode
+} else {
+  set ::env(TIMING_CORNERS) {slow fast}
+  source flow/libraries.tcl
+  set ::clock_tree_built 1
+  read_sdc $::env(CONSTRAINTS_DIR)/eyrie_frm_$mode.sdc
+}
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
 set_placement_padding -masters $::env(TIE_CELL) -left $::env(TIE_PADDING) -right $::env(TIE_PADDING)

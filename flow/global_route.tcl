@@ -5,10 +5,15 @@ set report_dir $flow_dir/reports
 file mkdir $report_dir
 
 read_db $flow_dir/9_cts.odb
-set ::env(TIMING_CORNERS) {slow fast}
-source flow/libraries.tcl
-set ::clock_tree_built 1
-read_sdc $::env(CONSTRAINTS_DIR)/eyrie_frm_func.sdc
+if {[info exists ::env(REPAIR_SCENES)] && $::env(REPAIR_SCENES)} {
+  source flow/scenes.tcl
+  set_mode func
+} else {
+  set ::env(TIMING_CORNERS) {slow fast}
+  source flow/libraries.tcl
+  set ::clock_tree_built 1
+  read_sdc $::env(CONSTRAINTS_DIR)/eyrie_frm_func.sdc
+}
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
 set_placement_padding -masters $::env(TIE_CELL) -left $::env(TIE_PADDING) -right $::env(TIE_PADDING)

@@ -108,6 +108,21 @@ foreach inst [$block getInsts] {
   }
 }
 puts "gate copies: $copies clusters behind $gates gates, at most $limit registers within $::env(CLOCK_GATE_SPAN) um each"
+
+# scan_clk into the clk_cfg tree
+# In mode shift the registers of clk_cfg take scan_clk through their short
+# tree, 1.6 ns ahead of the mean of all registers at ss, where the limit is
+# 1.2 ns (run r22). A delay cell in front of the mux's scan input moves them
+# later in that mode alone.
+if {[info exists ::env(SCAN_CFG_DELAY_CELL)] && $::env(SCAN_CFG_DELAY_CELL) ne ""} {
+  set mux [$block findInst u_clkrst/u_mux_cfg/u_cell]
+  set x [[$mux getBBox] xMin]
+  set y [[$mux getBBox] yMin]
+  set delay [insert_buffer -load_pins [get_pins u_clkrst/u_mux_cfg/u_cell/A1] -buffer_cell $::env(SCAN_CFG_DELAY_CELL) \
+    -buffer_name scan_cfg_delay -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]]]
+  set_dont_touch $delay
+  puts "scan_clk reaches the clk_cfg mux through [get_full_name $delay] ($::env(SCAN_CFG_DELAY_CELL))"
+}
 detailed_placement
 
 # trees on the clock roots alone

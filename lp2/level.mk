@@ -25,3 +25,6 @@ LEVEL_OWN_CHECKS += check-port-nets test-check-port-nets
 
 # The clock tree step copies the bank gates to their register clusters.
 $(FLOW_DIR)/8_cts.odb: $(call content,lp2/gate_copies.tcl)
+
+# The repairs behind the tree and on the global routes keep both modes.
+$(FLOW_DIR)/9_cts_func.odb $(FLOW_DIR)/9_cts.odb $(FLOW_DIR)/10_grt.odb: $(call content,flow/scenes.tcl)
