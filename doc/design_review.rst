@@ -515,3 +515,86 @@ RC-43  The wire bound of the reset inputs and       low       fixed after the re
                                                               grade, and now give one clk_sys period,     constraints
                                                               11.0 ns in the grade.
 =====  ===========================================  ========  ==========================================  ===================================
+
+Release 2.1 plan review
+-----------------------
+
+One reviewer read the plan for release 2.1 (load enables on the datapath)
+with the requirements and the project as it stood, and hunted faults in
+ordinary operation, at limits and mode changes, and against the budgets.
+
+=====  ===========================================  ========  ==========================================  ===================================
+id     failing case                                 severity  fix                                         covered by
+=====  ===========================================  ========  ==========================================  ===================================
+DR-25  The plan's own figures give about 54.8 mW,   serious   fixed in the plan: the sum is given, the    sign-off goals on the workload and
+       and 43.1 mW lies outside the change, so              50.0 mW goal stays listed with it as what   make power-breakdown (registers
+       release 2.0's 50.0 mW cannot be met by it.             limits it, and release 2.1 is held to 55.0  gated and free, clock trees by
+                                                              mW                                          part); run r22
+DR-26  An enable of "advance" alone loses the       serious   fixed: each enable is the OR of every term  bench ``stop_restart``,
+       scrambler's clear while the buffer is not              of the bank's if-chain, the clears too      ``loopback_stop``, ``tx_loss``;
+       running, and the mapper's word count.                                                              review cases RC-44 and RC-45
+DR-27  A gate on the trunk sees the edge 0.8 to     serious   fixed: release 2.0's layout re-timed bank   run r21 (``make retime-banks``);
+       1.0 ns early; delineation's check-stage                by bank with the loss of each tree before   sign-off slack at ss, gating
+       cone missed at 11 ns.                                  the banks were chosen; the check stage      checks included
+                                                              takes a register-derived superset
+DR-28  The estimate took release 2.0's builder      serious   fixed: the tree is chosen by its power      runs r16 and r18 (7.47 against
+       tree's power and release 3.0's trunk                   within the limits; the trunk and the        8.62 mW); run r22's layouts at
+       together.                                              builder's own gated trees missed            the tree step; make
+                                                              insertion, and the builder's tree with      power-breakdown by part
+                                                              gate copies at the leaves is kept
+DR-29  A new gate without the reset term leaves     low       fixed: every enable on a bank with a        ``make reset-x``; two-state runs
+       counters at their random start value in a              reset carries the reset term                from a random start (see RC-52)
+       two-state simulation.
+=====  ===========================================  ========  ==========================================  ===================================
+
+Release 2.1 enables review
+--------------------------
+
+A second reviewer took the RTL patch of release 2.1 and its bank table, and
+ran release 2.0's RTL beside release 2.1's under the locked bench: the 13
+runs of the design description and rx_overflow_loss, each on its own seed and
+seeds 101 to 105 (78 runs), with every port compared every 0.5 ns, data
+fields included while their valid was low. No port differed in any run.
+
+=====  ===========================================  ========  ==========================================  ===================================
+id     case                                         severity  finding                                     covered by
+=====  ===========================================  ========  ==========================================  ===================================
+RC-44  The scrambler's history over a stop, a       none      agrees: the gate opens while the buffer is  bench ``stop_restart``, ``tx_loss``,
+       clk_tx loss or a transmit soft reset, then             not running, so the first payload starts    ``loopback_stop``; planted fault
+       the idles and the first payload.                       from zero; without the term 6 of 13 runs    ``scrambler_clear_left_out``
+                                                              fail
+RC-45  The mapper's word count after a stop in      low       agrees; without the clear term only the     bench ``stop_restart``,
+       mid-codeword.                                          transmit drop count of two runs fails       ``tx_loss``; not otherwise covered
+RC-46  Delineation's check stage loaded in HUNT     none      agrees: a true superset; b_valid_q stays    bench ``reset_sweep`` (one run)
+       with no header found.                                  0 after each extra load
+RC-47  A flush of the last held word at the end     none      agrees: the check stage's enable carries    bench ``loopback_stop`` (one run)
+       of a clk_rx loss drain, and the recheck.               flush and the recheck term
+RC-48  Delineation and descrambler outputs while    low       they differ from release 2.0 only while     not covered by a proof; a unit
+       their valid is low; reassembly reads                   their valid is low; the reassembly's two    proof must mask every field by its
+       pay_data outside pay_valid twice.                      reads land on zeroed lanes or are           valid
+                                                              overwritten
+RC-49  The egress gates without the credit term:    low       agrees by the inner holds; the locked bench not covered by the locked bench;
+       tready low on a last beat with the next                never reaches it, a unit run with random    the reviewer's unit run (619,481
+       frame ready, and quiesce with a descriptor             tready did                                  cycles) is not committed
+       waiting.
+RC-50  The packet buffer's output stage on          none      agrees                                      bench
+       data_load.
+RC-51  Counters clocked only on their event, a      none      agrees, as release 2.0 in ``registers``     bench ``registers``, ``resets``,
+       drop count of more than one, a snapshot in                                                         ``stop_restart``, ``tx_loss``
+       the cycle of a count, a soft reset.
+RC-52  Every reset low from time zero in a          low       agrees; a missing reset term shows in only  not covered by a committed check
+       two-state start.                                       one of six starts, and ``make reset-x``
+                                                              and the bench always drive a falling edge
+RC-53  A four-state start and scan shift through    none      agrees: all 147 gates had known enables     ``make reset-x``, ``make
+       every gate.                                            after reset and passed scan_clk in shift    scan-shift``
+RC-54  Gates shared by banks that hold on           none      agrees: each bank keeps its own hold        bench
+       different conditions.
+RC-55  Data ports while their valid is low.         none      unchanged; the interface needs no new       bench
+                                                              statement
+RC-56  The receive buffer's count over a clear      none      agrees; the clear term guards a value that  bench ``stop_restart``,
+       and a partial restart.                                 is never read                               ``loopback_stop``
+RC-57  Coverage and mutants of the gated units.     low       branches 95.8%, 21 of 24 misses are arms    sign-off coverage and mutants
+                                                              the gates made unreachable
+RC-58  Gate-level runs: registers behind a gate     open      in a three-cell test one simulator takes    sign-off gatesim on release 2.1's
+       sampling ungated ones at the same edge.                the old value and another the new one       netlists
+=====  ===========================================  ========  ==========================================  ===================================

@@ -350,7 +350,14 @@ and in both modes, for example packet out setup 1.591 ns and packet in hold
 0.455 ns in mode func at ss, with one exception: cfg_awvalid's setup slack
 is 65 ps less in the parent than in the block at ss (39 ps at tt, within
 20 ps at ff), in both modes. The model is pessimistic there, so a parent loses
-that much margin on one control input and sees no false pass.
+that much margin on one control input and sees no false pass. The cause is
+in the layout and the model writer together (run r20). A timing repair put
+a NAND input of cfg_awvalid's path on the cfg_awready port net, and the model
+writer times every input with the outputs loaded at about 0.2 pF, so the
+slow slew of that net enters the arc. The block itself reads 6.071 ns at ss
+with 0.2 pF on cfg_awready, the parent's 6.070 ns, and 6.134 ns at the
+specification's 0.020 pF. A parent that loads cfg_awready with less than
+0.2 pF has the margin the model gives, or more.
 
 Estimates and open items
 ------------------------
@@ -362,7 +369,8 @@ Estimates and open items
   rests on the trunk's taps and balance and not on the tree builder's shape.
 - The power goal of release 3.0, 66.8 mW, is met with 0.8 mW to spare, and
   the SRAM part of it is the specification's allowance, not a measurement.
-- The timing model of cfg_awvalid is 65 ps pessimistic at ss (above). The
+- The timing model of cfg_awvalid is 65 ps pessimistic at ss (above), since
+  its path shares a gate with the cfg_awready port net. The
   resets, mtx_stop_req and the scan pins are bounded inside the block and are
   not in the models.
 - No test patterns exist yet. The chains are checked only by shifting through

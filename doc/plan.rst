@@ -643,3 +643,100 @@ and 204 ns. Each reset input must be held low for at least
 dual-clock buffer with its far side on a 20 MHz modem clock: three cycles of
 50 ns through the synchronizer, one cycle to clear and three clk_sys cycles
 back, 233 ns at 11 ns. The 16-cycle soft-reset pulse on clk_cfg lasts 352 ns.
+
+Release 2.1: load enables on the datapath
+-----------------------------------------
+
+Release 2.1 is release 2.0's function with the datapath's banks and the
+statistics counters clocked only when they change. Its goal is at most 55.0
+mW on the workload at the typical corner, and its configuration is
+``signoff/eyrie_frm_lp2.toml``. The RTL change is lp2/rtl.patch on release
+2.0's sources, and the layout is a new one at release 1.2's outline.
+
+Banks. lp2/banks.csv lists every register bank of release 2.0 with its unit,
+width, reset, the terms of its if-chain under which it changes, and the share
+of clk_sys cycles of the workload (``+test=workload +seed=1``, 16,180
+cycles) in which its value changed. A bound counter in that run counts the
+changes (``make lp2-banks``). At about 3.6 uW for a flop clocked in every
+cycle, the largest banks are:
+
+====================================  =====  ========  ========  ====================
+bank                                  bits   changes   uW today  release 2.1
+====================================  =====  ========  ========  ====================
+u_regs.count_q (16 counters)          512    1.8%      1,843     gate each counter
+u_rx_egress.fifo_data_q (4 entries)   256    0.0%      922       gate each entry
+u_rx_delin.b_skip_q                   112    20.3%     403       check-stage gate
+u_pkt_buffer.read_data_q              64     19.4%     230       gate
+u_rx_delin b_, cur_, out_data_q       3x64   19.5%     3x230     gate
+u_rx_descramble s1_bytes_q, pay_data  2x64   20.2%     2x230     gate
+u_rx_reasm held_q, write_data_q       2x64   19.5%     2x230     gate
+u_tx_encap built_, scrambled_, out_   3x64   19.6%     3x230     gate
+u_tx_ingress head_, spare_data_q      2x64   32.5%     2x230     gate
+u_tx_encap.carry_q                    56     19.6%     202       gate
+u_tx_encap, u_rx_descramble history   2x43   19.5%     2x155     gate, with the clear
+u_rx_buffer.desc_length_mem (clk_rx)  128    0.2%      277       not gated (clk_rx)
+====================================  =====  ========  ========  ====================
+
+Of 5,664 flops, 2,104 sit behind release 2.0's gates and 3,560 are clocked in
+every cycle (clk_sys 2,969, clk_cfg 121, clk_tx 133, clk_rx 337). Release 2.1
+gates 49 banks of clk_sys, 2,270 flops, behind 46 new gates, and leaves 1,290
+flops clocked in every cycle. Weighted by the shares above the gated flops
+come to about 300 flops clocked in every cycle, and the gates themselves open
+for the equivalent of 343 (``make lp2-gate-counts``).
+
+Enables. Each enable is the OR of every term under which release 2.0 changes
+the bank to a value that is read later: the stage's advance, and also every
+clear, flush, rewind and restart. The scrambler's history and the mapper's
+word count are cleared in every cycle while the buffer is not running, so
+their gates stay open then. A bank with a reset has the reset term in its
+enable too, so that a start with the reset low clocks the reset value in.
+Existing holds stay in the RTL, so a gate in front of a hold changes nothing
+at the ports. Two kinds of enable are taken from registers instead of the
+late combinational advance. Delineation's check stage is read only under
+b_valid_q, and its gate opens on the advance with the hunt's header search
+taken as true. The egress banks drop the credit and out_free terms that come
+from m_axis_tready, since each still holds under its own enable.
+
+Not gated: the divider and clock roots, the monitors' toggle flops,
+synchronizers and reset synchronizers, clock control, buffer pointers and
+Gray counts, each stage's valid flag, every state machine, banks under eight
+bits, the SRAM read captures (they load on the edge after a read, which is
+usually not a selected one) and every bank of clk_tx, clk_rx and clk_cfg.
+
+Timing of the enables. A gate sees the edge before its registers do, about
+one cell (0.4 to 0.6 ns at ss) at a leaf and 0.8 to 1.0 ns on release 3.0's
+trunk. ``make retime-banks`` re-timed release 2.0's layout bank by bank with
+that loss (run r21). Every gated bank keeps a positive enable slack on either
+tree; the three banks whose bound goes under 0 (crc_q, the counters,
+egress remaining_q) have their worst paths on data, not on the enable.
+
+Clock tree. The builder's own trees behind the gates add two to four levels
+after each gate, and the builder balances every branch to the latest of them:
+clk_sys came to 3.43 to 3.76 ns at the tree step on the first placement,
+against 3.16 to 3.40 ns for release 2.0. Release 3.0's trunk with the gates
+on it came to about 4.1 ns, and its tree took 8.62 mW at 12 ns against the
+builder's 7.47 mW (runs r16 and r18). Release 2.1 therefore keeps the
+builder's tree and makes each gate a leaf driver. Ahead of the builder every
+gate with more than ten registers, or whose registers span more than 40 um,
+is copied, one copy for each cluster of at most ten registers within 40 um,
+placed at the cluster's centre (lp2/gate_copies.tcl). Every copy reads the
+gate's own clock, enable and test enable, so it opens in exactly the cycles
+the gate does, and the final netlist's equivalence check folds the copies
+back into their gates. The builder then builds trees on the four clock muxes
+alone. At global route this gave clk_sys 2.65 to 2.92 ns at the gates and
+3.47 ns at the latest register at ss, with clock slew up to 0.21 ns at
+registers.
+
+Power sum. In release 2.0 (run r16, 63.14 mW) the 32.0 mW that sign-off adds
+for the SRAMs, their own 6.05 mW, logic 3.93 mW and the clk_tx, clk_rx and
+clk_cfg trees (1.14 mW) are outside this change: 43.1 mW. That leaves 6.9 mW
+for the clk_sys tree and the registers if release 2.0's goal of 50.0 mW were
+to be met, against 20.0 mW in release 2.0. About 1,290 flops must still see
+every edge (about 4.6 mW with the other clocks' registers), so 50.0 mW is out
+of reach by this change, and release 2.0's goal stays listed with this sum
+as what limits it. The estimate for release 2.1 was about 54 mW: registers
+about 5.3 mW, the clk_sys tree about 5.4 mW with the gates.
+
+Floorplan, scan and the rest. The die, core, rows, pin order and SRAM places
+are release 1.2's, the SRAM gates stand at their pins as in release 2.0, and
+eight scan chains are stitched as before; every gate opens on scan_en.

@@ -355,11 +355,13 @@ listed:
 - `make check-handoff` fails on one port of release 3.0: the hand-off model
   of cfg_awvalid gives 65 ps less setup slack than the block's own timing at
   ss (39 ps at tt), in modes func and shift alike, against the check's 20 ps.
-  The model is pessimistic there, so a parent is not misled into a miss, but
-  the cause inside the model writer is not found. It depends on the layout
-  (an earlier layout of the grade was within 20 ps, release 2.0's within 9
-  ps), and keeping the port's buffer at its placed size took it from 74 to
-  56 ps on one layout. The check was not changed.
+  The model is pessimistic there, so a parent is not misled into a miss.
+  Run r20 found the cause: the timing repair behind the tree put a NAND
+  input of cfg_awvalid's path on the cfg_awready port net, and the model
+  writer times every input with the outputs loaded at about 0.2 pF (the
+  block reads 6.071 ns at ss with 0.2 pF there, the parent 6.070 ns).
+  Release 3.0's layout stays as released and the check was not changed.
+  Release 2.1 keeps its output port nets apart (`make check-port-nets`).
 - `make speed-rx-overflow-loss` (release 1.2's run `rx_overflow_loss` at 11
   ns) passes on its seed, 13, but its full-buffer cases assume the first lost
   word no later than word 378, which holds at 12 ns; at 11 ns it comes at
