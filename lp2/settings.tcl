@@ -11,7 +11,8 @@ set ::env(PRE_DETAIL_PLACE_TCL) lp2/detail_place.tcl
 set ::env(PRE_CTS_TCL) lp2/gate_copies.tcl
 set ::env(CLOCK_GATE_LOADS) 10
 set ::env(CLOCK_GATE_SPAN) 40
-set ::env(SCAN_CFG_DELAY_CELL) sky130_fd_sc_hd__clkdlybuf4s50_1
+set ::env(SCAN_DELAY_CELL) sky130_fd_sc_hd__clkdlybuf4s50_1
+set ::env(SCAN_DELAY_MUXES) {cfg tx rx}
 
 # repair
 # Every repair behind the tree and on the global routes times both modes at
