@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Prove a release's RTL equal to an earlier one's with eqcheck, unit by unit
-(release 2.0 against 1.2, release 3.0 against 2.0).
+(release 2.0 against 1.2, release 3.0 and 2.1 against 2.0).
 
 usage: equiv_releases.py OLD_DESIGN NEW_DESIGN FOLDER [UNIT..]
 
@@ -34,6 +34,10 @@ UNITS = {
     "frm_regs": ["clk_cfg", "clk_sys"],
     "frm_rx_reasm": ["clk_sys"],
     "frm_rx_egress": ["clk_sys"],
+    # units whose banks release 2.1 gates in front of their holds
+    "frm_tx_ingress": ["clk_sys"],
+    "frm_tx_encap": ["clk_sys"],
+    "frm_tx_mapper": ["clk_sys"],
 }
 DEFAULT_UNITS = ["frm_sram", "frm_tx_buffer", "frm_rx_buffer", "frm_pkt_buffer"]
 
@@ -81,20 +85,24 @@ def ports(top, files, folder, threads):
         return json.load(handle)["modules"][top]["ports"]
 
 
-def wrapper(top, old_ports, new_ports, target):
-    """Write a shell with release 2.0's ports around a unit, the added inputs unread."""
+def wrapper(top, old_ports, new_ports, target, unit_ports):
+    """Write a shell with the earlier release's ports around a unit, the added
+    inputs unread and the added outputs left inside, unit_ports being those of
+    the unit that the shell holds."""
     added = [name for name in new_ports if name not in old_ports]
     if [name for name in old_ports if name not in new_ports] or \
-            any(new_ports[name]["direction"] != "input" or len(new_ports[name]["bits"]) != 1
-                for name in added):
-        sys.exit(f"equiv: the ports of {top} differ beyond added inputs: {' '.join(added)}")
+            any(len(new_ports[name]["bits"]) != 1 for name in added):
+        sys.exit(f"equiv: the ports of {top} differ beyond added one-bit ports: {' '.join(added)}")
     declarations = []
     for name, port in new_ports.items():
         width = len(port["bits"])
-        declarations.append(f"  {port['direction']} logic {f'[{width - 1}:0] ' if width > 1 else ''}{name}")
+        if port["direction"] == "input" or name in old_ports:
+            declarations.append(f"  {port['direction']} logic {f'[{width - 1}:0] ' if width > 1 else ''}{name}")
+    inside = "".join(f"  logic {name};\n" for name in unit_ports
+                     if name in added and unit_ports[name]["direction"] == "output")
     with open(target, "w") as handle:
         handle.write(f"module {top}_ports (\n" + ",\n".join(declarations) + "\n);\n"
-                     f"  {top} u_unit (.*);\nendmodule\n")
+                     f"{inside}  {top} u_unit (.*);\nendmodule\n")
     return f"{top}_ports"
 
 
@@ -150,18 +158,20 @@ def check_unit(top, old_files, new_files, folder, values):
     library, threads = values["SLOW_LIB_FILES"], values["NUM_CORES"]
     os.makedirs(folder)
 
-    # Where release 2.0 added inputs, both releases' units go into a shell
-    # with release 2.0's ports. A shell on one side alone names the golden's
-    # registers apart from the netlist's, and the rx buffer then took 742 s
-    # against 196 s.
+    # Where a release added ports, both releases' units go into a shell
+    # with the earlier release's ports. A shell on one side alone names the
+    # golden's registers apart from the netlist's, and the rx buffer then
+    # took 742 s against 196 s. An added output (the egress's load of the
+    # packet buffer's output stage in release 2.1) stays inside the shell,
+    # unjudged, and the unit that reads it has to be checked with it.
     old_ports = ports(top, old_files, folder, threads)
     new_ports = ports(top, new_files, folder, threads)
     unit = top
     if old_ports != new_ports:
         old_shell = os.path.join(folder, "old_ports.sv")
         new_shell = os.path.join(folder, "new_ports.sv")
-        unit = wrapper(top, old_ports, new_ports, old_shell)
-        wrapper(top, new_ports, new_ports, new_shell)
+        unit = wrapper(top, old_ports, new_ports, old_shell, old_ports)
+        wrapper(top, old_ports, new_ports, new_shell, new_ports)
         old_files = old_files + [old_shell]
         new_files = new_files + [new_shell]
 

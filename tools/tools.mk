@@ -13,7 +13,7 @@ PNR = $(PNR_TOOL) -exit -no_splash
 # equivalence of a layout netlist with the RTL, in functional mode:
 # EQUIV_CHECK NETLIST FILE_LIST STAGES_DIR FOLDER
 EQUIV_CHECK = python3 tools/equiv_check.py
-# release 2.0's RTL against release 1.2's, unit by unit with the SRAMs
+# a release's RTL against an earlier one's, unit by unit with the SRAMs
 # modelled: EQUIV_RELEASES OLD_DESIGN NEW_DESIGN FOLDER [UNIT..]
 EQUIV_RELEASES = python3 tools/equiv_releases.py
 # the lines of its log that give the verdict
