@@ -43,6 +43,9 @@ lp2-rx-overflow-loss: lp2-sources
 # register activity on the workload, for the bank table
 include lp2/activity/activity.mk
 
+# release 2.1's own proofs, pair benches, reset runs and their failure tests
+include lp2/checks.mk
+
 # the locked bench on release 2.1's RTL
 lp2-bench: lp2-sources
 	signoff run $(LP2_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(LP2_DIR)/signoff/bench

@@ -157,3 +157,20 @@ name = "lo_enable_on_hi"
 patch = "lp/faults/lo_enable_on_hi.patch"
 build = "make lp2-sources"
 fails = "bench"
+
+# release 2.1's own faults, each a change of lp2/rtl.patch that the bench
+# catches
+# the encapsulator scrambler's clear left out of its enable (review finding
+# DR-26)
+[[fault]]
+name = "scrambler_clear"
+patch = "lp2/faults/scrambler_clear.patch"
+build = "make lp2-sources"
+fails = "bench"
+
+# the mapper word count's clear cut from its enable
+[[fault]]
+name = "mapper_count_clear"
+patch = "lp2/faults/mapper_count_clear.patch"
+build = "make lp2-sources"
+fails = "bench"
