@@ -54,24 +54,28 @@ SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
 SIGNOFF_JOBS ?= 8
 LATEST = $(call eco_level,$(ECO_LATEST))
 
-# sign-off checks of release 3.0 on its sources alone
+# sign-off checks of release 2.1 on its sources alone
 .PHONY: bench ci ci-level
-bench: speed-sources
-	signoff run $(SPEED_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
+bench: lp2-sources
+	signoff run $(LP2_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-# The whole sign-off of release 3.0 from a clean build: its layout, then the
+# The whole sign-off of release 2.1 from a clean build: its layout, then the
 # hand-off views on the sign-off extraction, the sign-off command with the
 # committed record compared, and the project's own checks with their
 # failure tests. Each level adds its own checks.
 SIGNOFF_OWN_CHECKS = model-selftest layout-checks sim-checks check-handoff test-layout-checks test-scan-shift \
   test-reset-x test-check-handoff test-antenna-check test-clock-stages equiv-final test-equiv-final \
   $(LEVEL_OWN_CHECKS)
-.PHONY: signoff signoff-record signoff-2.0 signoff-1.2 signoff-level signoff-level-record extraction
-signoff: speed-flow
-	$(MAKE) --no-print-directory $(speed_level) signoff-level
+.PHONY: signoff signoff-record signoff-3.0 signoff-2.0 signoff-1.2 signoff-level signoff-level-record extraction
+signoff: lp2-flow
+	$(MAKE) --no-print-directory $(lp2_level) signoff-level
 
-signoff-record: speed-flow
-	$(MAKE) --no-print-directory $(speed_level) signoff-level-record
+signoff-record: lp2-flow
+	$(MAKE) --no-print-directory $(lp2_level) signoff-level-record
+
+# release 3.0's whole sign-off, as run r19 made it
+signoff-3.0: speed-flow
+	$(MAKE) --no-print-directory $(speed_level) signoff-level
 
 # release 2.0's whole sign-off, as run r16 made it
 signoff-2.0: lp-flow
@@ -107,12 +111,12 @@ rebuild-1.2: eco-flow-rx_overflow
 	signoff run signoff/$(DESIGN_NAME)_rx_overflow.toml -j $(SIGNOFF_JOBS) --only lock,design,bench \
 	  --out build/signoff/rebuild_1_2
 
-# Continuous integration, the README's test command: release 3.0's bench,
+# Continuous integration, the README's test command: release 2.1's bench,
 # coverage and mutants, its flow through detailed placement with the stage
 # checks in both modes, equivalence of the placed netlist, sign-off's early
 # checks and the floorplan checks, each check with its failure test.
-ci: speed-sources views
-	$(MAKE) --no-print-directory $(speed_level) ci-level
+ci: lp2-sources views
+	$(MAKE) --no-print-directory $(lp2_level) ci-level
 
 ci-level: bench ci-flow equiv early check-floorplan test-check-floorplan test-check-floorplan-supply test-ci-checks \
   model-selftest
