@@ -113,4 +113,16 @@ r20    4334bf5   r19's layout    n/a       n/a       n/a       n/a        n/a   
                  cfg_awvalid's
                  model against
                  the port load
+r21    65824b3   r16's layout    +0.53     0.00      n/a       n/a        n/a    305,673      r21_release_2_1_retime.rst
+                 re-timed bank                                                      (cells)
+                 by bank for
+                 gate clocks
+                 0.6 and 1.0
+                 ns early
+r22    9e8267e   release 2.1:    +0.38     0.00      +0.077    none       n/a    323,020      r22_release_2_1_layouts.rst
+       to        trees, gate                         (func,    (global              (cells)
+       4d4934e   copies, both                        ff)       route)
+                 modes in the
+                 repairs; five
+                 layouts to GDS
 =====  ========  ==============  ========  ========  ========  =========  =====  ===========  =================================

@@ -21,6 +21,46 @@ the packet buffer and the transmit pair to the band between the rows. Each
 SRAM's two clock gates, too small to see here, stand at its clock pins on its
 west edge and at its north-east corner (south-east for the flipped bank 1).
 
+## Release 2.1
+
+Release 2.1 is the low-power derivative's second step: release 2.0's function,
+SRAM gates and clk_sys at 12.0 ns, with the datapath's banks and the
+statistics counters clocked only when they change (lp2/rtl.patch on release
+2.0's sources), in a new layout at release 1.2's outline. Its configuration is
+signoff/eyrie_frm_lp2.toml with the goal power_mw at most 55.0. It is not
+signed off yet: its best layout (flow 5 of run r22, commit 4d4934e) takes
+57.76 mW, and no release run was made.
+
+What changed, and why. Release 2.0 spent 12.56 mW in registers, almost all in
+3,519 flops clocked in every cycle while the datapath moves a word in about
+a fifth of them. lp2/banks.csv lists every bank with its change terms and
+activity on the workload; 49 banks of clk_sys (2,270 flops) now sit behind 46
+new gates, each opened by every term under which release 2.0 changes the bank
+and by the reset. The builder's own trees behind the gates, and release 3.0's
+trunk, put clk_sys over 3.5 ns, so each gate is copied to clusters of at most
+ten registers within 40 um and the trees are built on the clock muxes alone
+(doc/plan.rst, release 2.1). The repairs behind the tree and on the global
+routes time both modes at both corners, since shift's hold cells broke func
+setup when repaired apart.
+
+| figure (ss unless noted) | release 2.0 (r16) | release 2.1 (r22, flow 5) |
+|---|---|---|
+| power, workload at tt | 63.14 mW | 57.76 mW (goal 55.0) |
+| clk_sys tree: buffers, gates | 7.27, 0.20 mW | 5.94, 2.94 mW |
+| registers: gated, free | 0.006 mW (2,106), 12.55 mW (3,546) | 1.82 mW (4,367), 3.96 mW (1,310) |
+| logic, SRAMs | 3.93, 38.05 mW | 4.02, 38.06 mW |
+| setup, hold (func) | +0.529, +0.067 ns | +0.383, +0.077 ns |
+| clk_sys insertion, skew | 3.381, under 0.6 ns | 3.266, 0.324 ns |
+| clk_cfg insertion from the clk_sys pin | within 4.0 ns | 3.618 ns |
+| clock slew at tt | within 150 ps (sign-off) | 139 ps (flow 4b) |
+| utilization | not compared | 45.88% |
+
+Open for release 2.1: the power goal (57.76 against 55.0 mW, one layout that
+meets every other limit; what limits it is in run r22), the whole sign-off of
+flow 5, the hand-off views and the release run. Release 2.0 and 3.0 rebuild
+to their digests with the flow of commit a9ee53e (`make rebuild-2.0`,
+`make rebuild-3.0`, run in a clean clone).
+
 ## Release 3.0
 
 Release 3.0 is the 91 MHz speed grade: release 2.0's function and SRAM clock
@@ -456,12 +496,17 @@ signoff/eyrie_frm.shared.toml and include the locked limits unchanged
 configuration adds a [frozen] table on the layout it was applied to, and each
 release has goals of its own.
 
+Release 2.1's sources are release 2.0's with lp2/rtl.patch, in build/lp2/src,
+and its layout is built in build/lp2/flow with lp2/settings.tcl; `make
+signoff` builds and signs it off, and `make signoff-3.0`, `signoff-2.0` and
+`signoff-1.2` the earlier releases.
+
 The test command, which CI runs on a clean checkout:
 
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on release
-3.0's configuration and sources, the model's self-test, release 3.0's flow
+2.1's configuration and sources, the model's self-test, release 2.1's flow
 through detailed placement with its checks in both modes (no unconstrained
 endpoint, no constraint that matches nothing, legal macros, every supply
 connected), equivalence of the placed netlist with the RTL, `signoff run
