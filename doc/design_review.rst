@@ -527,9 +527,9 @@ ordinary operation, at limits and mode changes, and against the budgets.
 id     failing case                                 severity  fix                                         covered by
 =====  ===========================================  ========  ==========================================  ===================================
 DR-25  The plan's own figures give about 54.8 mW,   serious   fixed in the plan: the sum is given, the    sign-off goals on the workload and
-       and 43.1 mW lies outside the change, so              50.0 mW goal stays listed with it as what   make power-breakdown (registers
-       release 2.0's 50.0 mW cannot be met by it.             limits it, and release 2.1 is held to 55.0  gated and free, clock trees by
-                                                              mW                                          part); run r22
+       and 43.1 mW lies outside the change, so                50.0 mW goal stays listed with it as what   make power-breakdown (registers
+       release 2.0's 50.0 mW cannot be met by it.             limits it, and release 2.1 is held to       gated and free, clock trees by
+                                                              55.0 mW                                     part); run r22
 DR-26  An enable of "advance" alone loses the       serious   fixed: each enable is the OR of every term  bench ``stop_restart``,
        scrambler's clear while the buffer is not              of the bank's if-chain, the clears too      ``loopback_stop``, ``tx_loss``;
        running, and the mapper's word count.                                                              review cases RC-44 and RC-45
@@ -561,7 +561,7 @@ id     case                                         severity  finding           
 =====  ===========================================  ========  ==========================================  ===================================
 RC-44  The scrambler's history over a stop, a       none      agrees: the gate opens while the buffer is  bench ``stop_restart``, ``tx_loss``,
        clk_tx loss or a transmit soft reset, then             not running, so the first payload starts    ``loopback_stop``; planted fault
-       the idles and the first payload.                       from zero; without the term 6 of 13 runs    ``scrambler_clear_left_out``
+       the idles and the first payload.                       from zero; without the term 6 of 13 runs    ``scrambler_clear``
                                                               fail
 RC-45  The mapper's word count after a stop in      low       agrees; without the clear term only the     bench ``stop_restart``,
        mid-codeword.                                          transmit drop count of two runs fails       ``tx_loss``; not otherwise covered
@@ -570,20 +570,22 @@ RC-46  Delineation's check stage loaded in HUNT     none      agrees: a true sup
 RC-47  A flush of the last held word at the end     none      agrees: the check stage's enable carries    bench ``loopback_stop`` (one run)
        of a clk_rx loss drain, and the recheck.               flush and the recheck term
 RC-48  Delineation and descrambler outputs while    low       they differ from release 2.0 only while     not covered by a proof; a unit
-       their valid is low; reassembly reads                   their valid is low; the reassembly's two    proof must mask every field by its
-       pay_data outside pay_valid twice.                      reads land on zeroed lanes or are           valid
+       their valid is low; reassembly reads                   their valid is low; the reassembly's two    ``make lp2-pair-checks`` (the frame
+       pay_data outside pay_valid twice.                      reads land on zeroed lanes or are           chain beside release 2.0's, outputs
+                                                                                                          masked by their valid); proofs
+                                                                                                          undecided
                                                               overwritten
-RC-49  The egress gates without the credit term:    low       agrees by the inner holds; the locked bench not covered by the locked bench;
-       tready low on a last beat with the next                never reaches it, a unit run with random    the reviewer's unit run (619,481
-       frame ready, and quiesce with a descriptor             tready did                                  cycles) is not committed
+RC-49  The egress gates without the credit term:    low       agrees by the inner holds; the locked       not covered by the locked bench;
+       tready low on a last beat with the next                bench never reaches it, a unit run with     ``make lp2-pair-checks`` (egress and
+       frame ready, and quiesce with a descriptor             random tready did                           packet buffer, 40 quiesce requests)
        waiting.
 RC-50  The packet buffer's output stage on          none      agrees                                      bench
        data_load.
 RC-51  Counters clocked only on their event, a      none      agrees, as release 2.0 in ``registers``     bench ``registers``, ``resets``,
        drop count of more than one, a snapshot in                                                         ``stop_restart``, ``tx_loss``
        the cycle of a count, a soft reset.
-RC-52  Every reset low from time zero in a          low       agrees; a missing reset term shows in only  not covered by a committed check
-       two-state start.                                       one of six starts, and ``make reset-x``
+RC-52  Every reset low from time zero in a          low       agrees; a missing reset term shows in only  ``make lp2-reset-start`` (start
+       two-state start.                                       one of six starts, and ``make reset-x``     random:4 catches it)
                                                               and the bench always drive a falling edge
 RC-53  A four-state start and scan shift through    none      agrees: all 147 gates had known enables     ``make reset-x``, ``make
        every gate.                                            after reset and passed scan_clk in shift    scan-shift``

@@ -667,11 +667,11 @@ u_regs.count_q (16 counters)          512    1.8%      1,843     gate each count
 u_rx_egress.fifo_data_q (4 entries)   256    0.0%      922       gate each entry
 u_rx_delin.b_skip_q                   112    20.3%     403       check-stage gate
 u_pkt_buffer.read_data_q              64     19.4%     230       gate
-u_rx_delin b_, cur_, out_data_q       3x64   19.5%     3x230     gate
+u_rx_delin b/cur/out_data_q           3x64   19.5%     3x230     gate
 u_rx_descramble s1_bytes_q, pay_data  2x64   20.2%     2x230     gate
 u_rx_reasm held_q, write_data_q       2x64   19.5%     2x230     gate
-u_tx_encap built_, scrambled_, out_   3x64   19.6%     3x230     gate
-u_tx_ingress head_, spare_data_q      2x64   32.5%     2x230     gate
+u_tx_encap built/scrambled/out data   3x64   19.6%     3x230     gate
+u_tx_ingress head/spare_data_q        2x64   32.5%     2x230     gate
 u_tx_encap.carry_q                    56     19.6%     202       gate
 u_tx_encap, u_rx_descramble history   2x43   19.5%     2x155     gate, with the clear
 u_rx_buffer.desc_length_mem (clk_rx)  128    0.2%      277       not gated (clk_rx)

@@ -13,19 +13,19 @@ Trees
 On the first placement (cells 18,603 after synthesis, utilization 45.9%) the
 tree was chosen before any route:
 
-==========================================  ============================  =========================================
-tree                                        clk_sys at the tree step (ss) what decided
-==========================================  ============================  =========================================
-release 2.0's builder, its own trees        3.43 to 3.76 ns, 488 buffers  over 3.5 ns; two to four levels behind
-behind the gates (flow 1)                                                 each gate, every branch balanced to them
-release 3.0's trunk with the gates on it    about 4.1 ns (balance target  over 3.5 ns; the builder's trees behind
-(flow 2)                                    3.82 ns)                      the gates again
-builder, gates copied to clusters of 24     3.50 to 3.92 ns, 663 buffers  still a tree behind each copy
-builder on the muxes alone, copies of       2.65 to 3.10 ns at the gates  slew at registers up to 1.03 ns
-24, 12, 10 and 16 registers                 and 3.36 to 3.62 ns at the    (spread clusters); copies of at most
-                                            registers                     ten within 40 um keep it at 0.21 ns
-gate plus leaf buffers behind it            5.4 to 7.5 ns                 the gate's own net unbuffered
-==========================================  ============================  =========================================
+==========================================  =============================  =========================================
+tree                                        clk_sys at the tree step (ss)  what decided
+==========================================  =============================  =========================================
+release 2.0's builder, its own trees        3.43 to 3.76 ns, 488 buffers   over 3.5 ns; two to four levels behind
+behind the gates (flow 1)                                                  each gate, every branch balanced to them
+release 3.0's trunk with the gates on it    about 4.1 ns (balance target   over 3.5 ns; the builder's trees behind
+(flow 2)                                    3.82 ns)                       the gates again
+builder, gates copied to clusters of 24     3.50 to 3.92 ns, 663 buffers   still a tree behind each copy
+builder on the muxes alone, copies of       2.65 to 3.10 ns at the gates   slew at registers up to 1.03 ns
+24, 12, 10 and 16 registers                 and 3.36 to 3.62 ns at the     (spread clusters); copies of at most
+                                            registers                      ten within 40 um keep it at 0.21 ns
+gate plus leaf buffers behind it            5.4 to 7.5 ns                  the gate's own net unbuffered
+==========================================  =============================  =========================================
 
 The builder on the four muxes alone with copies of at most ten registers
 within 40 um (flow 3, lp2/gate_copies.tcl) reached global route with setup

@@ -57,7 +57,23 @@ setup when repaired apart.
 
 Open for release 2.1: the power goal (57.76 against 55.0 mW, one layout that
 meets every other limit; what limits it is in run r22), the whole sign-off of
-flow 5, the hand-off views and the release run. Release 2.0 and 3.0 rebuild
+flow 5, the hand-off views and the release run. Known and listed:
+
+- Sign-off's mutants pass, with 6 of 50 drawn mutants surviving on release
+  2.1's RTL: the inner holds behind gates opened by the same term in the
+  egress (`out_first_q`) and the ingress (`ready_q`), whose mutated units
+  were proved equal to the unmutated ones; `pending_pli_q` loading in reset,
+  seen only on `out_start_pli` while `out_start` is low; the two earlier
+  survivors (`put_gray_q`, `read_bank_q`); and the transmit buffer's
+  `release_now` ignoring the transmit reset, which moves a restart by one
+  clk_sys cycle where the interface fixes no latency.
+- The proofs of delineation, the descrambler and the egress with the packet
+  buffer against release 2.0 ended undecided; the pair benches of
+  `make lp2-checks` cover them on random input instead.
+- The two-state run with every reset low from power-up catches a missing
+  reset term on one start of eight (random:4), which its failure test pins.
+- Review cases RC-45, RC-49 and RC-52 are covered by no more than one bench
+  run or by the own checks named in doc/design_review.rst. Release 2.0 and 3.0 rebuild
 to their digests with the flow of commit a9ee53e (`make rebuild-2.0`,
 `make rebuild-3.0`, run in a clean clone).
 
