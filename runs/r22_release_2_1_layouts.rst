@@ -95,10 +95,21 @@ the builder then balances every branch to it and insertion came to 3.76 ns.
 Clusters of 16 within 35 um gave 1,149 gates and of 20 within 30 um 1,339
 (tree step), so the count does not fall with a looser count limit.
 
-The fourth layout's whole sign-off run (flow 4b) passed size, design,
-structure, equiv, placement, antenna, crossings, parasitics, electrical,
-slack, corners, coverage, bench, grid, routing, exceptions, constrained,
-clocks, sdc, lvs, power, macros, ir, gatesim and mutants.
+The fourth layout's whole sign-off run (flow 4b) ended SIGNOFF FAIL
+eyrie_frm_lp2 with 27 checks passed (DRC, LVS, gatesim 24 of 24, equiv,
+faults 14 of 14, mutants, IR and the rest) and three failed::
+
+   FAIL  rtl     read_slang: these cells are in no Liberty file and no
+                 [[macro]]: $mem_v2; the fallback reader stops on an import
+   FAIL  goals   power_mw 57.708 (at most 55)
+   FAIL  record  runs/signoff.csv has no row for eyrie_frm_lp2
+
+The rtl check cannot read release 2.1's RTL: the patch writes each entry of
+u_regs' count_q and the egress fifo_data_q from a process of its own behind
+its gate, and the reader then infers a memory. Per-entry registers inside the
+generate blocks, as the register file's profile table has them, would avoid
+it; that change, and rerunning the checks that name those registers, is not
+done.
 
 Not done: no whole sign-off of flow 5 and no release run; the trunk was not
 tried with gate copies at its taps.

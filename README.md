@@ -55,9 +55,12 @@ setup when repaired apart.
 | clock slew at tt | within 150 ps (sign-off) | 139 ps (flow 4b) |
 | utilization | not compared | 45.88% |
 
-Open for release 2.1: the power goal (57.76 against 55.0 mW, one layout that
-meets every other limit; what limits it is in run r22), the whole sign-off of
-flow 5, the hand-off views and the release run. Known and listed:
+Open for release 2.1: the power goal (57.76 against 55.0 mW; what limits it
+is in run r22); sign-off's rtl check, which cannot read the RTL because each
+entry of count_q and of the egress fifo_data_q is written by a process of its
+own behind its gate (a whole sign-off of flow 4b passed 27 checks and failed
+rtl, goals and record); the whole sign-off of flow 5, the hand-off views and
+the release run. Known and listed:
 
 - Sign-off's mutants pass, with 6 of 50 drawn mutants surviving on release
   2.1's RTL: the inner holds behind gates opened by the same term in the
