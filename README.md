@@ -531,8 +531,8 @@ endpoint, no constraint that matches nothing, legal macros, every supply
 connected), equivalence of the placed netlist with the RTL, `signoff run
 --early` on the placed DEF, and the floorplan, scan and supply-layer check
 together with its tests on damaged layouts. CI does not build the released
-layout. On a clean clone of commit e045097 with an empty HOME, `.ci/run`
-passed in 9 minutes 56 seconds beside release run r19.
+layout. On a clean clone of commit 7efc39d with an empty HOME, `.ci/run`
+passed in 8 minutes 36 seconds beside other runs.
 
 The whole flow and sign-off run outside CI with `make signoff`. It builds
 release 3.0 through the GDS (`make speed-flow`), runs the sign-off extraction
