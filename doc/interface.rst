@@ -481,7 +481,8 @@ so the encoder never sees a short codeword. SOFT_RESET_RX acts as rst_rx_n,
 except that the receive port keeps track of where codewords start. Both reach
 their modem clock through a two-flop synchronizer, so the logic behind them
 is cleared just after the second or third rising edge of that clock that
-follows the clk_cfg edge at which the CTRL write is accepted. ``mtx_valid``
+follows the start of the pulse, at the clk_cfg edge after the one at which the
+CTRL write is accepted. ``mtx_valid``
 falls then, and a word that the encoder takes at that edge still counts. The
 loss reset and the reset that ``mtx_stop_ack`` requests also clear a modem
 domain on an edge of its clock while that clock runs.
