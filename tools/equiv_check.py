@@ -54,7 +54,7 @@ def merge_gate_copies(path):
         text = handle.read()
     statement = re.compile(r"^[ \t]*(sky130_fd_sc_hd__\w+)\s+(\\\S+|\w+)\s*\((.*?)\);[ \t]*\n", re.M | re.S)
     pin = re.compile(r"\.(\w+)\(\s*(\\\S+ |[^()\s]+)\s*\)")
-    through = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*|inv|clkinv)_\d+$")
+    through = re.compile(r"sky130_fd_sc_hd__(buf|bufbuf|bufinv|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*|inv|clkinv)_\d+$")
     gates = {}
     driver = {}
     for match in statement.finditer(text):
