@@ -604,10 +604,12 @@ RC-58  Gate-level runs: registers behind a gate     open      in a three-cell te
 Reset paths
 -----------
 
-Four faults of the reset paths were shown in releases 2.0, 2.1 and 3.0, each
+Five faults of the reset paths were shown in releases 2.0, 2.1 and 3.0, each
 with its failing case, and mended in all three (resets/rtl.patch). Each own
 bench below fails on the sources without the mend and passes with it
-(``make resets-checks``).
+(``make resets-checks``). ``cfg_reset_tb`` passes without the whole mend and
+fails on the port reset that RP-6 alone gave, which its damage script puts
+back.
 
 =====  ===========================================  ========  ==========================================  ===================================
 id     failing case                                 severity  fix                                         covered by
@@ -637,4 +639,18 @@ RP-6   rst_cfg_n falls in the setup window of the   high      fixed: rst_cfg_n i
        clk_sys edge at which the mapper loads a               before it clears the clk_cfg registers;     seven phases, with a soft reset
        profile: the length and the index resolve              its release sets the sampler at once        pending or active in three
        bit by bit (180 and 30 words).
+RP-7   rst_cfg_n with a write response and read     high      fixed: the control port's outputs and       ``cfg_reset_tb``: eight phases on
+       data waiting, after the RP-6 fix:                      handshakes follow rst_cfg_n through         each release, outputs sampled
+       cfg_bvalid and cfg_rvalid stay high until              logic; its flops and the registers still    100 ps after the fall and every
+       the second clk_sys edge after the fall,                clear from the sampled copy                 cycle (8 of 8 fail with the port
+       where the reset must assert at once.                                                               on the sampled reset,
+                                                                                                          resets_cfg_port_damage.sed)
+RP-8   The receive drain's wait for delineation     low       removed: the wait, delineation's busy       ``rx_loss_hold_tb``: six stops
+       (delin_busy) changes nothing at a port.                output and the planted fault                after a codeword whose last word
+       Delineation holds a word at the drain's end            drain_ignores_delineation in releases       delineation holds (run r24 saw
+       only while the next core header runs past              2.0, 2.1 and 3.0                            the word reach reassembly at the
+       it, and once clk_rx is lost that header                                                            clear's edge, and the same counts
+       never completes, so the frame ending in the                                                        with the clear one or two cycles
+       word counts in RX_DROP_LOSS whether or not                                                         early)
+       the word reaches reassembly.
 =====  ===========================================  ========  ==========================================  ===================================

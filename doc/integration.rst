@@ -142,8 +142,7 @@ Resets
 ------
 
 Each reset input is active low, asserts at once and is released inside by a
-two-flop synchronizer on its own domain's clock. rst_cfg_n alone is sampled
-on clk_sys first, so it takes effect two clk_sys edges after it falls. Every input must be held low
+two-flop synchronizer on its own domain's clock. Every input must be held low
 for at least 32 clk_sys cycles (384 ns, or 352 ns in the 91 MHz grade) with
 clk_sys running. The inputs need
 no order among them, since each domain may be reset alone at any time (the

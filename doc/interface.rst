@@ -409,9 +409,10 @@ k   counter                   k   counter
 Resets
 ------
 
-rst_sys_n, rst_tx_n and rst_rx_n assert at once. rst_cfg_n is sampled on
-clk_sys and takes effect just after the second clk_sys edge at which it is
-seen low, so the datapath never reads a clk_cfg register while it clears. The
+Every reset input asserts at once. As rst_cfg_n falls, the control port's
+outputs go to their reset values, with or without clock edges, and its
+flops and registers clear just after the second clk_sys edge at which it is
+seen low, so the datapath never reads a register while it clears. The
 logic behind each reset is released in step with its own clock. Every reset input must be held low for at least 32 clk_sys
 cycles (384 ns), which covers every synchronizer, pipeline and handshake that
 it clears with the modem clocks at 20 MHz or faster. In the 91 MHz grade
@@ -428,12 +429,14 @@ rst_sys_n     ``s_axis_tready`` and ``m_axis_tvalid`` low. All counters
               then sends nothing until the clk_sys side is released.
               Receive words are discarded until then. clk_cfg keeps running
               and the control port keeps working.
-rst_cfg_n     The control port stops, and clk_cfg keeps running with its
-              flops held in reset. TX_PROFILE,
-              PROFILE, CTRL and the snapshots return to their reset values.
-              The datapath keeps running, and the next codeword takes the
-              reset profile. A soft reset that is waiting or active ends
-              with it.
+rst_cfg_n     The control port stops at once: every ready and valid output
+              falls and no transfer is taken or answered until the reset
+              ends. clk_cfg keeps running with its flops held in reset.
+              TX_PROFILE, PROFILE, CTRL and the snapshots return to their
+              reset values. The datapath keeps running, and a codeword whose
+              first word the mapper takes at the third clk_sys edge after
+              the fall or later has the reset profile. A soft reset that is
+              waiting or active ends with it.
 rst_tx_n      The transmit port, the transmit buffer and the encoder's
               codeword are reset together, and ``mtx_valid`` falls at once.
               The encoder must be reset with it. ``mtx_stop_ack`` falls

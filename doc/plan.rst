@@ -79,9 +79,11 @@ stopped assert a domain's reset at once. A request that another domain makes of 
 clock first passes a two-flop synchronizer on that clock: SOFT_RESET_TX and
 SOFT_RESET_RX from the register file, and the clk_rx loss reset once clk_rx
 runs again. The stop acknowledge is itself a clk_tx flop, and rst_cfg_n is
-sampled on clk_sys, whose edges are clk_cfg's too (its release sets that
-synchronizer at once, so the clk_cfg reset ends as it would without it). Each
-clear therefore lands just after an edge of the clock whose logic it clears.
+sampled on clk_sys, whose edges are clk_cfg's too, before it clears any flop
+(its release sets that synchronizer at once, so the clk_cfg reset ends as it
+would without it). Only the control port's outputs and handshakes follow
+rst_cfg_n itself, through logic, so the port stops at once. Each clear
+therefore lands just after an edge of the clock whose logic it clears.
 A clear between edges would reach the transmit port's outputs inside the
 encoder's 8 ns budget, or a profile entry in the setup window of the clk_sys
 flops that load it, and neither path is timed. The synchronized clk_sys reset then passes one release

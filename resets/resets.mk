@@ -36,9 +36,14 @@ resets-checks: $(foreach r,$(RESETS_RELEASES),resets-checks-$(r))
 # extra bench of the design. Its test removes the hold.
 RESETS_HOLD_DAMAGE = tests/cases/resets_loss_hold_damage.sed
 
+# The control port under rst_cfg_n. It has no run without resets/rtl.patch,
+# because those sources pass it. Its test gives the port the clk_cfg reset
+# that clears the registers, which asserts two clk_sys edges late.
+RESETS_CFG_DAMAGE = tests/cases/resets_cfg_port_damage.sed
+
 define resets_release
 resets-checks-$(1): $(foreach b,$(RESETS_BENCHES),resets-$(1)-$(b) resets-before-$(1)-$(b)) \
-  resets-loss-hold-$(1) test-resets-loss-hold-$(1)
+  resets-loss-hold-$(1) test-resets-loss-hold-$(1) resets-$(1)-cfg_reset test-resets-cfg-port-$(1)
 
 resets-loss-hold-$(1): $(1)-sources
 	$$(call sim_run,resets/$(1)/rx_loss_hold,rx_loss_hold_tb,build/$(1)/src/model/frm_model_pkg.sv $$(call resets_files,build/$(1)/design.json) $(RESETS_CHECKS)/rx_loss_hold_tb.sv,,$(RESETS_PERIOD_$(1)))
@@ -54,6 +59,17 @@ test-resets-loss-hold-$(1): $(1)-sources
 	$$(call sim_run,resets/$(1)_hold_damage/rx_loss_hold,rx_loss_hold_tb,$(RESETS_DIR)/hold_damage/$(1)/src/model/frm_model_pkg.sv $$(call resets_files,$(RESETS_DIR)/hold_damage/$(1)/design.json) $(RESETS_CHECKS)/rx_loss_hold_tb.sv,,$(RESETS_PERIOD_$(1)))
 	$$(call sim_must_fail,resets/$(1)_hold_damage/rx_loss_hold,BENCH PASS,$$(shell sed -n 's/^# expect: //p' $(RESETS_HOLD_DAMAGE)))
 	@echo "loss hold bench: fails on $(RESETS_HOLD_DAMAGE) as expected"
+
+test-resets-cfg-port-$(1): $(1)-sources
+	@rm -rf $(RESETS_DIR)/cfg_damage/$(1) && mkdir -p $(RESETS_DIR)/cfg_damage/$(1)
+	@cp -r build/$(1)/src $(RESETS_DIR)/cfg_damage/$(1)/src
+	@sed -i -f $(RESETS_CFG_DAMAGE) $(RESETS_DIR)/cfg_damage/$(1)/src/rtl/frm_clkrst.sv $(RESETS_DIR)/cfg_damage/$(1)/src/rtl/eyrie_frm.sv
+	@! diff -rq build/$(1)/src/rtl $(RESETS_DIR)/cfg_damage/$(1)/src/rtl > /dev/null \
+	  || { echo "control port bench: $(RESETS_CFG_DAMAGE) changed nothing"; exit 1; }
+	@python3 scripts/eco_design.py $(RESETS_DIR)/cfg_damage/$(1)/src $(RESETS_DIR)/cfg_damage/$(1)/design.json > /dev/null
+	$$(call sim_run,resets/$(1)_cfg_damage/cfg_reset,cfg_reset_tb,$(RESETS_DIR)/cfg_damage/$(1)/src/model/frm_model_pkg.sv $$(call resets_files,$(RESETS_DIR)/cfg_damage/$(1)/design.json) $(RESETS_CHECKS)/cfg_reset_tb.sv,,$(RESETS_PERIOD_$(1)))
+	$$(call sim_must_fail,resets/$(1)_cfg_damage/cfg_reset,RESETS PASS,$$(shell sed -n 's/^# expect: //p' $(RESETS_CFG_DAMAGE)))
+	@echo "control port bench: fails on $(RESETS_CFG_DAMAGE) as expected"
 
 resets-$(1)-%: $(1)-sources
 	$$(call sim_run,resets/$(1)/$$*,$$*_tb,build/$(1)/src/model/frm_model_pkg.sv $$(call resets_files,build/$(1)/design.json) $(RESETS_CHECKS)/$$*_tb.sv,,$(RESETS_PERIOD_$(1)))

@@ -77,12 +77,6 @@ build = "make speed-sources"
 command = "make resets-loss-hold-speed"
 says = "BENCH FAIL"
 
-[[fault]]
-name = "drain_ignores_delineation"
-patch = "tests/cases/fault_drain_ignores_delineation.patch"
-build = "make speed-sources"
-fails = "bench"
-
 # review findings that the bench covers, each planted in the RTL
 [[fault]]
 name = "one_sided_reset"

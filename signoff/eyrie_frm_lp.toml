@@ -72,12 +72,6 @@ build = "make lp-sources"
 command = "make resets-loss-hold-lp"
 says = "BENCH FAIL"
 
-[[fault]]
-name = "drain_ignores_delineation"
-patch = "tests/cases/fault_drain_ignores_delineation.patch"
-build = "make lp-sources"
-fails = "bench"
-
 # review findings that the bench covers, each planted in the RTL
 [[fault]]
 name = "one_sided_reset"

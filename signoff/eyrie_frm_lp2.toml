@@ -73,12 +73,6 @@ build = "make lp2-sources"
 command = "make resets-loss-hold-lp2"
 says = "BENCH FAIL"
 
-[[fault]]
-name = "drain_ignores_delineation"
-patch = "tests/cases/fault_drain_ignores_delineation.patch"
-build = "make lp2-sources"
-fails = "bench"
-
 # review findings that the bench covers, each planted in the RTL
 [[fault]]
 name = "one_sided_reset"

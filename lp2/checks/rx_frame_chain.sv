@@ -84,9 +84,11 @@ module rx_frame_chain (
     .out_hdr_ok     (delin_hdr_ok),
     .out_pending    (delin_pending),
     .rx_sync        (rx_sync),
-    .cnt_sync_loss  (cnt_sync_loss),
-    .busy           (delin_busy)
+    .cnt_sync_loss  (cnt_sync_loss)
   );
+
+  // delineation holds a word in any of its three stages
+  assign delin_busy = u_rx_delin.cur_valid_q | u_rx_delin.b_valid_q | u_rx_delin.out_valid_q;
 
   frm_rx_descramble u_rx_descramble (
     .clk_sys           (clk_sys),

@@ -37,6 +37,13 @@ module rx_loss_hold_tb;
   localparam int AFTER_WORDS = 120;
   localparam int IDLE_EDGES = 4;
 
+  // Delineation holds a word whose next header runs into the word after it.
+  // The split header cases stop clk_rx this many edges after the last
+  // mrx_last, so the descrambler is empty and only that word is left for the
+  // drain's flush to pass on.
+  localparam int QUIET_EDGES = 30;
+  localparam int SPLIT_SEED_FROM = 100;
+
   // ports
   logic clk_sys = 1'b0;
   logic clk_tx = 1'b0;
@@ -346,6 +353,25 @@ module rx_loss_hold_tb;
     after_words = next_codeword(rng, AFTER_WORDS);
   endfunction
 
+  // A seed whose cut codeword ends within 3 bytes of a client frame's end, so
+  // the next core header crosses its last 64-bit word into the held codeword.
+  function automatic int split_header_seed(int from);
+    for (int seed = from; seed < from + 10000; seed++) begin
+      build_stream(seed);
+      foreach (source.records[i]) begin
+        if (source.records[i].end_position < held_start && source.records[i].end_position > held_start - 4) begin
+          $display("seed %0d: the header after a frame of %0d bytes starts in lane %0d of the cut codeword's last word", seed,
+                   source.records[i].frame.size(), source.records[i].end_position % 8);
+          return seed;
+        end
+      end
+    end
+    $display("[%0.1f ns] ERROR no seed from %0d puts a core header across the cut codeword's end", $realtime, from);
+    failed_cases++;
+    finish_run(", no split header seed");
+    return from;
+  endfunction
+
   // a client frame whose header and confirming header lie in the held codeword
   function automatic bit in_held_codeword(input byte_q frame);
     foreach (source.records[i]) begin
@@ -381,8 +407,9 @@ module rx_loss_hold_tb;
   // words of the second codeword taken before clk_rx stops (CUT_WORDS: the
   // stop falls between codewords). With held set, a codeword starts inside
   // the hold and the next one past the bound. offset moves the return
-  // against clk_sys.
-  task automatic run_case(string name, real period, int cut, bit held, real offset, int seed);
+  // against clk_sys. quiet is the number of clk_rx edges without a word
+  // before the stop.
+  task automatic run_case(string name, real period, int cut, bit held, real offset, int seed, int quiet = IDLE_EDGES);
     frm_rx_model model;
     int unsigned counts[COUNTERS];
     logic [31:0] status;
@@ -426,7 +453,7 @@ module rx_loss_hold_tb;
       for (int i = 0; i < cut; i++) sent.push_back(cut_words[i]);
       send_words(sent, cut == CUT_WORDS);
     end
-    repeat (IDLE_EDGES) rx_step();
+    repeat (quiet) rx_step();
 
     // the loss
     rx_run = 0;
@@ -524,6 +551,19 @@ module rx_loss_hold_tb;
     run_case("hold_20mhz", 50.0, CUT_WORDS, 1, 3.7, 5);
     run_case("cut55_20mhz", 50.0, 55, 1, 17.2, 6);
     run_case("cut17_20mhz", 50.0, 17, 0, 29.5, 7);
+
+    // frames that end in the word delineation holds at the stop
+    begin
+      int seeds[6];
+      seeds[0] = split_header_seed(SPLIT_SEED_FROM);
+      for (int i = 1; i < 6; i++) seeds[i] = split_header_seed(seeds[i - 1] + 1);
+      run_case("split_header_50mhz", 20.0, CUT_WORDS, 1, 0.0, seeds[0], QUIET_EDGES);
+      run_case("split_header_50mhz_phase", 20.0, CUT_WORDS, 1, 9.4, seeds[1], QUIET_EDGES);
+      run_case("split_header_50mhz_late", 20.0, CUT_WORDS, 1, 15.2, seeds[2], QUIET_EDGES);
+      run_case("split_header_20mhz", 50.0, CUT_WORDS, 1, 2.6, seeds[3], QUIET_EDGES);
+      run_case("split_header_20mhz_phase", 50.0, CUT_WORDS, 1, 21.8, seeds[4], QUIET_EDGES);
+      run_case("split_header_20mhz_late", 50.0, CUT_WORDS, 1, 41.5, seeds[5], QUIET_EDGES);
+    end
 
     finish_run("");
   end
