@@ -20,7 +20,7 @@ reason = "SOFT_RESET_TX, SOFT_RESET_RX and the loss reset, levels of at least 16
 scheme = "reset"
 from = ["rst_sys_n", "rst_cfg_n", "rst_tx_n", "rst_rx_n"]
 modes = ["func"]
-reason = "the reset inputs assert at any time and release through the reset synchronizers of their domains; rst_cfg_n asserts through its clk_sys synchronizer and sets it at once on release"
+reason = "the reset inputs assert at any time and release through the reset synchronizers of their domains; rst_cfg_n clears the control port's own synchronizer on clk_cfg at once, reaches the registers through its clk_sys synchronizer and sets that one at once on release"
 
 [[crossing]]
 scheme = "reset"
