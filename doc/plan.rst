@@ -67,7 +67,10 @@ stages of 0.2 to 0.5 ns, and the latest clk_sys sinks sit behind clock gates
 (the transmit descriptors and the counter snapshots), to which the tree
 balances every other sink. Every clock gate is therefore a sdlclkp_4. With
 the smaller gates clk_sys came to 3.81 ns once the supply moved to met4 and
-met5, and with them upsized to 3.42 ns (runs r05d and r07).
+met5, and with them upsized to 3.42 ns (runs r05d and r07). Releases 2.0 and
+3.0 lay out the top of the clk_sys tree as a trunk ahead of the builder
+(clk_sys tree, under release 3.0 below), and release 2.1 copies its bank
+gates to their registers.
 
 Resets
 ------
@@ -606,7 +609,8 @@ clk_sys tree. The tree builder alone made a binary tree of seven levels over
 the die for release 2.0, 3.38 ns on the extraction, and balanced every
 register to the branches behind the clock gates. The grade needs margin that
 does not hang on the builder's choices, so the top of the clk_sys tree is
-laid out by ``speed/clock_trunk.tcl`` ahead of the builder:
+laid out by ``speed/clock_trunk.tcl`` ahead of the builder. Release 2.0 takes
+the same trunk with the same settings:
 
 #. The root mux drives two root buffers beside it and the clk_cfg divider.
 #. The sinks on the root net (about 2,950 registers and the twelve clk_sys

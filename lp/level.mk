@@ -10,6 +10,9 @@ lp-level: $(FINAL_DIR)/$(DESIGN_NAME).gds
 $(FLOW_DIR)/synth/$(DESIGN_NAME).v: $(call content,lp/settings.tcl $(FLOW_SETTINGS))
 $(FLOW_DIR)/7_dpl.odb: $(call content,lp/sram_gates.tcl)
 
+# The clock tree step lays out the clk_sys trunk and evens out its taps.
+$(FLOW_DIR)/8_cts.odb: $(call content,speed/clock_trunk.tcl speed/clock_balance.tcl)
+
 # The final netlist's equivalence test must fail on release 1.2's
 # synthesized netlist, whose macro pins take the clocks ungated. The ECOs'
 # names are not known yet where this file is read, so release 1.2's level is

@@ -4,8 +4,5 @@
 # Detailed placement gives each tie load its own cell.
 $(FLOW_DIR)/7_dpl.odb: $(call content,speed/detail_place.tcl)
 
-# The clock tree step lays out the clk_sys trunk and evens out its taps.
-$(FLOW_DIR)/8_cts.odb: $(call content,speed/clock_trunk.tcl speed/clock_balance.tcl)
-
 # the grade's own checks in make signoff, beside release 2.0's
 LEVEL_OWN_CHECKS += grade-margins test-grade-margins speed-equiv-releases test-speed-equiv-releases
