@@ -8,7 +8,7 @@ lp-level: $(FINAL_DIR)/$(DESIGN_NAME).gds
 # Every stage reads the release's settings, and detailed placement its step
 # that moves the SRAM clock gates.
 $(FLOW_DIR)/synth/$(DESIGN_NAME).v: $(call content,lp/settings.tcl $(FLOW_SETTINGS))
-$(FLOW_DIR)/7_dpl.odb: $(call content,lp/sram_gates.tcl)
+$(FLOW_DIR)/7_dpl.odb: $(call content,lp/sram_gates.tcl lp/detail_place.tcl)
 
 # The clock tree step lays out the clk_sys trunk and evens out its taps.
 $(FLOW_DIR)/8_cts.odb: $(call content,speed/clock_trunk.tcl speed/clock_balance.tcl)

@@ -4,11 +4,18 @@
 # drives alone: clk0 on the macro's west edge, clk1 on its top edge near the
 # east corner (bottom edge where the macro is flipped). The gate is moved
 # there ahead of legalization, which puts it on the nearest free site.
-set ::env(PRE_DETAIL_PLACE_TCL) lp/sram_gates.tcl
+set ::env(PRE_DETAIL_PLACE_TCL) lp/detail_place.tcl
 set ::env(SRAM_GATE_PATTERN) {*/u_write_gate/u_cell */u_read_gate/u_cell}
 set ::env(SRAM_GATE_OFFSET) 2.0
 set ::env(SRAM_GATE_CELL) sky130_fd_sc_hd__sdlclkp_4
 set ::env(SRAM_GATE_DISTANCE) 25.0
+
+# A small gated bank far from its gate gets a clock buffer at its centre
+# (lp/detail_place.tcl). Placement spreads a PROFILE entry's eight registers
+# over up to 134 um in one column, with the gate at one end.
+set ::env(GATE_BANK_SPAN) 150.0
+set ::env(GATE_BANK_REACH) 50.0
+set ::env(GATE_BANK_BUFFER) sky130_fd_sc_hd__clkbuf_16
 
 # Tie cells stand beside their loads (flow/detail_place.tcl).
 set ::env(TIE_FANOUT_SEPARATION) 5.0

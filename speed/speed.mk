@@ -46,9 +46,9 @@ speed-flow: speed-sources views
 speed-picture: speed-flow
 	$(MAKE) --no-print-directory $(speed_level) picture-final
 
-# Release 2.0 rebuilt from this checkout: its final DEF must be run r23's,
+# Release 2.0 rebuilt from this checkout: its final DEF must be run r24's,
 # and its lock, design and bench checks pass.
-LP_FINAL_SHA256 = afa993a7d6668ebf45e9b379cb7ebfda5718eb20a959a270171feb9f3232e42a
+LP_FINAL_SHA256 = ad16c0b93eccc41b7d3e8b37c4ea9345faeff124f69414de7464ac58bf7040e4
 .PHONY: rebuild-2.0 lp-digest
 lp-digest: lp-flow
 	@digest=$$(sha256sum $(LP_DIR)/flow/final/$(DESIGN_NAME).def | cut -d' ' -f1); \
@@ -59,9 +59,9 @@ lp-digest: lp-flow
 rebuild-2.0: lp-digest
 	signoff run $(LP_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/rebuild_2_0
 
-# Release 3.0 rebuilt from this checkout: its final DEF must be run r23's,
+# Release 3.0 rebuilt from this checkout: its final DEF must be run r24's,
 # and its lock, design and bench checks pass.
-SPEED_FINAL_SHA256 = c8c6a3e10661a5c5ddf0f0f9cada5c0699c118a545388728b5958431b6a70cad
+SPEED_FINAL_SHA256 = d77ea6d772ee9d1fe96ddea335d261cd3e29accd85f2a5698d30ae3eb0bae7d1
 .PHONY: rebuild-3.0 speed-digest
 speed-digest: speed-flow
 	@digest=$$(sha256sum $(SPEED_DIR)/flow/final/$(DESIGN_NAME).def | cut -d' ' -f1); \
