@@ -36,6 +36,17 @@ resets-checks: $(foreach r,$(RESETS_RELEASES),resets-checks-$(r))
 # extra bench of the design. Its test removes the hold.
 RESETS_HOLD_DAMAGE = tests/cases/resets_loss_hold_damage.sed
 
+# Every reset held low from power-up and released together, which sign-off
+# also runs as an extra bench of release 2.1. A reset that is low from time 0
+# has no falling edge in two states, so the bench also runs from two-state
+# starts. Its test, on release 2.1 alone, opens the counters' gates outside
+# the reset instead of inside it. The damage shows only from a start that
+# leaves the counters' reset flop low, as both of these starts do.
+RESETS_POWER_UP_DAMAGE = tests/cases/power_up_counter_damage.sed
+RESETS_POWER_UP_STARTS = random:7 random:11 1
+RESETS_POWER_UP_DAMAGE_STARTS = random:7 random:11
+resets_start_name = $(if $(filter 1,$(1)),ones,$(subst :,_,$(1)))
+
 # The control port under rst_cfg_n. It has no run without resets/rtl.patch,
 # because those sources pass it. Its test gives the port the clk_cfg reset
 # that clears the registers, which asserts two clk_sys edges late.
@@ -43,7 +54,8 @@ RESETS_CFG_DAMAGE = tests/cases/resets_cfg_port_damage.sed
 
 define resets_release
 resets-checks-$(1): $(foreach b,$(RESETS_BENCHES),resets-$(1)-$(b) resets-before-$(1)-$(b)) \
-  resets-loss-hold-$(1) test-resets-loss-hold-$(1) resets-$(1)-cfg_reset test-resets-cfg-port-$(1)
+  resets-loss-hold-$(1) test-resets-loss-hold-$(1) resets-$(1)-cfg_reset test-resets-cfg-port-$(1) \
+  resets-power-up-$(1)
 
 resets-loss-hold-$(1): $(1)-sources
 	$$(call sim_run,resets/$(1)/rx_loss_hold,rx_loss_hold_tb,build/$(1)/src/model/frm_model_pkg.sv $$(call resets_files,build/$(1)/design.json) $(RESETS_CHECKS)/rx_loss_hold_tb.sv,,$(RESETS_PERIOD_$(1)))
@@ -59,6 +71,14 @@ test-resets-loss-hold-$(1): $(1)-sources
 	$$(call sim_run,resets/$(1)_hold_damage/rx_loss_hold,rx_loss_hold_tb,$(RESETS_DIR)/hold_damage/$(1)/src/model/frm_model_pkg.sv $$(call resets_files,$(RESETS_DIR)/hold_damage/$(1)/design.json) $(RESETS_CHECKS)/rx_loss_hold_tb.sv,,$(RESETS_PERIOD_$(1)))
 	$$(call sim_must_fail,resets/$(1)_hold_damage/rx_loss_hold,BENCH PASS,$$(shell sed -n 's/^# expect: //p' $(RESETS_HOLD_DAMAGE)))
 	@echo "loss hold bench: fails on $(RESETS_HOLD_DAMAGE) as expected"
+
+resets-power-up-$(1): $(foreach start,$(RESETS_POWER_UP_STARTS),resets-power-up-$(1)-$(call resets_start_name,$(start)))
+	$$(call sim_run,resets/$(1)/power_up,power_up_tb,build/$(1)/src/model/frm_model_pkg.sv $$(call resets_files,build/$(1)/design.json) $(RESETS_CHECKS)/power_up_tb.sv,,$(RESETS_PERIOD_$(1)))
+	$$(call sim_verdict,resets/$(1)/power_up,BENCH PASS,$(RESETS_SHOWN)|^BENCH)
+
+resets-power-up-$(1)-%: $(1)-sources
+	$$(call sim_run,resets/$(1)/power_up_$$*,power_up_tb,build/$(1)/src/model/frm_model_pkg.sv $$(call resets_files,build/$(1)/design.json) $(RESETS_CHECKS)/power_up_tb.sv,,$(RESETS_PERIOD_$(1)) $$(call SIM_START_STATE,eyrie_frm,$$(subst _,:,$$(subst ones,1,$$*))))
+	$$(call sim_verdict,resets/$(1)/power_up_$$*,BENCH PASS,$(RESETS_SHOWN)|^BENCH)
 
 test-resets-cfg-port-$(1): $(1)-sources
 	@rm -rf $(RESETS_DIR)/cfg_damage/$(1) && mkdir -p $(RESETS_DIR)/cfg_damage/$(1)
@@ -81,3 +101,24 @@ resets-before-$(1)-%: $(RESETS_DIR)/before/$(1)/design.json
 	@echo "resets/$(1)_before/$$*: fails without resets/rtl.patch as expected"
 endef
 $(foreach r,$(RESETS_RELEASES),$(eval $(call resets_release,$(r))))
+
+# the power-up bench on release 2.1's counters with their gates damaged
+RESETS_POWER_UP_DAMAGED = $(RESETS_DIR)/power_up_damage/lp2
+resets-checks-lp2: test-resets-power-up-lp2
+
+define resets_power_up_damaged
+$(call sim_run,resets/lp2_power_up_damage/$(call resets_start_name,$(1)),power_up_tb,$(RESETS_POWER_UP_DAMAGED)/src/model/frm_model_pkg.sv $(call resets_files,$(RESETS_POWER_UP_DAMAGED)/design.json) $(RESETS_CHECKS)/power_up_tb.sv,,$(RESETS_PERIOD_lp2) $(call SIM_START_STATE,eyrie_frm,$(1)))
+$(call sim_must_fail,resets/lp2_power_up_damage/$(call resets_start_name,$(1)),BENCH PASS,$(shell sed -n 's/^# expect: //p' $(RESETS_POWER_UP_DAMAGE)))
+
+endef
+
+.PHONY: test-resets-power-up-lp2
+test-resets-power-up-lp2: lp2-sources
+	@rm -rf $(RESETS_POWER_UP_DAMAGED) && mkdir -p $(RESETS_POWER_UP_DAMAGED)
+	@cp -r build/lp2/src $(RESETS_POWER_UP_DAMAGED)/src
+	@sed -i -f $(RESETS_POWER_UP_DAMAGE) $(RESETS_POWER_UP_DAMAGED)/src/rtl/frm_regs.sv
+	@! cmp -s build/lp2/src/rtl/frm_regs.sv $(RESETS_POWER_UP_DAMAGED)/src/rtl/frm_regs.sv \
+	  || { echo "power-up bench: $(RESETS_POWER_UP_DAMAGE) changed nothing"; exit 1; }
+	@python3 scripts/eco_design.py $(RESETS_POWER_UP_DAMAGED)/src $(RESETS_POWER_UP_DAMAGED)/design.json > /dev/null
+	$(foreach start,$(RESETS_POWER_UP_DAMAGE_STARTS),$(call resets_power_up_damaged,$(start)))
+	@echo "power-up bench: fails on $(RESETS_POWER_UP_DAMAGE) as expected"

@@ -180,3 +180,12 @@ fails = "bench"
 top = "rx_loss_hold_tb"
 files = ["build/lp2/src/model/frm_model_pkg.sv", "resets/checks/rx_loss_hold_tb.sv"]
 plusargs = ["+seed=1"]
+
+# Every reset held low from power-up, which make resets-checks also runs with
+# its failure test. Sign-off starts its runs from zeros, where a counter that
+# the reset never cleared still reads 0, so these runs start from random
+# values.
+[[extra_bench]]
+top = "power_up_tb"
+files = ["build/lp2/src/model/frm_model_pkg.sv", "resets/checks/power_up_tb.sv"]
+plusargs = ["+verilator+rand+reset+2 +verilator+seed+7", "+verilator+rand+reset+2 +verilator+seed+11", "+verilator+rand+reset+2 +verilator+seed+13", "+verilator+rand+reset+2 +verilator+seed+15"]
