@@ -37,3 +37,53 @@ $tap setLocation [[$divider getBBox] xMin] [[$divider getBBox] yMin]
 $tap setPlacementStatus PLACED
 $tap setDoNotTouch 1
 puts "clock divider: clocked through clock_divider_tap ($::env(CLOCK_DIVIDER_TAP)) on the clk_sys root"
+
+# root mux at full strength
+# The clk_sys root mux takes 0.55 ns at ss and hands the first inverter a
+# 0.32 ns edge, ahead of every clk_sys sink. Once the trees are built a
+# stronger cell of the same function takes about 0.2 ns off the rising edge
+# at every sink and leaves the builder's balance as it was.
+set mux_master [[ord::get_db] findMaster $::env(CLOCK_ROOT_MUX_CELL)]
+if {$mux_master eq "NULL"} {
+  error "no cell $::env(CLOCK_ROOT_MUX_CELL)"
+}
+set kept [$root isDoNotTouch]
+$root setDoNotTouch 0
+if {![$root swapMaster $mux_master]} {
+  error "u_clkrst/u_mux_sys/u_cell does not take $::env(CLOCK_ROOT_MUX_CELL)"
+}
+$root setDoNotTouch $kept
+# the wider cell finds its place again in the legalization that follows
+$root setPlacementStatus PLACED
+puts "clock root: u_clkrst/u_mux_sys/u_cell is now $::env(CLOCK_ROOT_MUX_CELL)"
+
+# lockup latches on their gate's clock
+# A lockup latch after a register behind a gate copy shares that register's
+# gated clock, and the falling edge that opens the latch came 0.3 ns after
+# the rising edge there, the latest clk_sys sink at ss. In mode shift every
+# gate is open, so the gate's own clock serves the latch just as well.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match scan_lockup_* [$inst getName]]} {
+    continue
+  }
+  foreach pin_name {GATE_N GATE} {
+    set pin [$inst findITerm $pin_name]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    set gate ""
+    foreach term [[$pin getNet] getITerms] {
+      if {[$term isOutputSignal] && [string match *__sdlclkp_* [[[$term getInst] getMaster] getName]]} {
+        set gate [$term getInst]
+      }
+    }
+    if {$gate eq ""} {
+      continue
+    }
+    $pin disconnect
+    $pin connect [[$gate findITerm CLK] getNet]
+    incr moved
+  }
+}
+puts "clock root: $moved lockup latches moved to their gate's clock"

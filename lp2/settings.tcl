@@ -15,6 +15,7 @@ set ::env(SCAN_DELAY_CELL) sky130_fd_sc_hd__clkdlybuf4s50_1
 set ::env(SCAN_DELAY_MUXES) {cfg tx rx}
 set ::env(POST_CTS_TCL) lp2/clock_divider.tcl
 set ::env(CLOCK_DIVIDER_TAP) sky130_fd_sc_hd__clkbuf_4
+set ::env(CLOCK_ROOT_MUX_CELL) sky130_fd_sc_hd__mux2_8
 
 # repair
 # Every repair behind the tree and on the global routes times both modes at
