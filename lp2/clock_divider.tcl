@@ -56,34 +56,3 @@ $root setDoNotTouch $kept
 # the wider cell finds its place again in the legalization that follows
 $root setPlacementStatus PLACED
 puts "clock root: u_clkrst/u_mux_sys/u_cell is now $::env(CLOCK_ROOT_MUX_CELL)"
-
-# lockup latches on their gate's clock
-# A lockup latch after a register behind a gate copy shares that register's
-# gated clock, and the falling edge that opens the latch came 0.3 ns after
-# the rising edge there, the latest clk_sys sink at ss. In mode shift every
-# gate is open, so the gate's own clock serves the latch just as well.
-set moved 0
-foreach inst [$block getInsts] {
-  if {![string match scan_lockup_* [$inst getName]]} {
-    continue
-  }
-  foreach pin_name {GATE_N GATE} {
-    set pin [$inst findITerm $pin_name]
-    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
-      continue
-    }
-    set gate ""
-    foreach term [[$pin getNet] getITerms] {
-      if {[$term isOutputSignal] && [string match *__sdlclkp_* [[[$term getInst] getMaster] getName]]} {
-        set gate [$term getInst]
-      }
-    }
-    if {$gate eq ""} {
-      continue
-    }
-    $pin disconnect
-    $pin connect [[$gate findITerm CLK] getNet]
-    incr moved
-  }
-}
-puts "clock root: $moved lockup latches moved to their gate's clock"
