@@ -743,7 +743,10 @@ the gate does, and the final netlist's equivalence check folds the copies
 back into their gates. The builder then builds trees on the four clock muxes
 alone. At global route this gave clk_sys 2.65 to 2.92 ns at the gates and
 3.47 ns at the latest register at ss, with clock slew up to 0.21 ns at
-registers.
+registers. Once the trees are built the clk_sys root mux becomes a mux2_8,
+which brings the rising edge about 0.2 ns earlier at every sink; its falling
+edge stays 0.25 ns behind the rising one, and the lockup latches and SRAM
+pins that take that edge are the latest sinks.
 
 Power sum. In release 2.0 (run r16, 63.14 mW) the 32.0 mW that sign-off adds
 for the SRAMs, their own 6.05 mW, logic 3.93 mW and the clk_tx, clk_rx and

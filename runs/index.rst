@@ -132,4 +132,14 @@ r23    b282610   reset-path      +1.08     0.00      +0.048    none       0     
                  whole sign-off
                  of each (3.0's
                  figures)
+r24    8f0da73   second pass     +0.78     0.00      +0.080    none       0      303,829      r24_reset_paths.rst
+       to        of the mend:                        (func,                         (cells,
+       e8196de   releases 2.0,                       ff)                            3.0)
+                 2.1 and 3.0 to
+                 GDS, whole
+                 sign-off of
+                 each (3.0's
+                 figures), in
+                 r23's build
+                 folder
 =====  ========  ==============  ========  ========  ========  =========  =====  ===========  =================================

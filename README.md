@@ -12,7 +12,7 @@ grade (clk_sys at 11.0 ns).
 
 ![Routed layout](doc/images/eyrie_frm_routed.png)
 
-The picture shows release 3.0's layout of run r23 (`make speed-picture`): the
+The picture shows release 3.0's layout of run r24 (`make speed-picture`): the
 packet buffer on the west of rows A and B, the transmit pair in row A and the
 receive pair in row B on the east, the logic in the bands between them, and
 the clock roots with the clk_cfg registers in the north band under the
@@ -23,101 +23,103 @@ west edge and at its north-east corner (south-east for the flipped bank 1).
 
 ## Reset paths
 
-Releases 2.0, 2.1 and 3.0 carry a mend of four faults in the reset paths of
-the frozen RTL (doc/design_review.rst, RP-1 to RP-6), and each has a new
-layout with it (run r23, runs/r23_reset_paths.rst):
+Releases 2.0, 2.1 and 3.0 carry a mend of the reset paths of the frozen RTL
+(doc/design_review.rst, RP-1 to RP-8), and each has a layout with it (run
+r24, runs/r24_reset_paths.rst):
 
-- A clk_sys reset while clk_tx was held by a stop or a loss stalled s_axis
-  until the hold ended (2,997 of 3,000 cycles). s_axis now takes and discards
-  whole frames within a few cycles of the reset's end, as in a hold without
-  the reset.
-- A receive reset that reached clk_sys in the two cycles after a header check
-  lost that frame without a count, and one clear that cut two frames counted
-  one. Both now count in RX_DROP_LOSS.
+- A clk_sys reset while clk_tx is held by a stop or a loss does not stall
+  s_axis. It takes and discards whole frames within a few cycles of the
+  reset's end, as in a hold without the reset.
+- Every frame that a receive clear cuts counts in RX_DROP_LOSS, including a
+  frame whose header check was still in delineation's output or the
+  descrambler's first stage.
 - SOFT_RESET_TX, SOFT_RESET_RX, the reset of the stop acknowledge and the
-  loss reset of a running clk_rx cleared modem logic between its clock edges
-  (the encoder could take 2L + 1 halves). They now pass two-flop
-  synchronizers or come from a flop of that clock, so each clear lands just
-  after an edge of the clock whose logic it clears.
-- rst_cfg_n cleared the profile table and the soft reset flops between
-  clk_sys edges, under the mapper that loads them. It is now sampled on
-  clk_sys and takes effect two clk_sys edges after it falls; its release sets
-  the sampler at once, so the cfg reset ends as before.
+  loss reset of a running clk_rx pass two-flop synchronizers or come from a
+  flop of that clock, so each clear lands just after an edge of the clock
+  whose logic it clears.
+- rst_cfg_n stops the control port at once: its ready, valid and response
+  outputs go to their reset values as it falls, with or without clock edges.
+  The port's flops and the registers that the datapath reads clear just
+  after the second clk_sys edge at which rst_cfg_n is seen low, so the
+  datapath never reads a register while it clears.
+- The receive drain no longer waits for delineation, which could not change
+  any port (RP-8). The planted fault of that wait is gone from these
+  releases.
 
 The change is resets/rtl.patch on release 2.0's sources, ahead of
-lp2/rtl.patch and speed/rtl.patch. The locked bench passes its twelve runs,
-the ten stop-restart seeds and rx_overflow_loss on each release's RTL. `make
-resets-checks` (in CI and in each release's own checks) runs three own
-benches that fail on each release's sources without the patch and pass with
-it (hold_reset_tb 6 of 7 cases failed, rx_reset_loss_tb 9, 9 and 5 of 240,
-reset_phase_tb 23 of 25), and the loss-hold bench, which sign-off also runs
-as an extra bench of each release because the locked bench no longer sees a
-loss reset without its hold. Sign-off's crossings check passes 17 of 17 on
-each new layout, with the reset entries of release 2.0 and later in
-signoff/eyrie_frm.resets.toml.
+lp2/rtl.patch and speed/rtl.patch. `make resets-checks` (in CI and in each
+release's own checks) runs the own benches of the reset paths on each
+release. hold_reset_tb, rx_reset_loss_tb and reset_phase_tb fail on the
+sources without the patch (6 of 7, 9, 9 and 5 of 240, and 23 of 25 cases).
+cfg_reset_tb fails 8 of 8 cases on a control port that takes the sampled
+reset (tests/cases/resets_cfg_port_damage.sed). rx_loss_hold_tb, which
+sign-off also runs as an extra bench, fails without the loss reset's hold.
+power_up_tb holds every reset low from power-up and fails on release 2.1's
+counters when their gates stay shut in that reset
+(tests/cases/power_up_counter_damage.sed); release 2.1 runs it as an extra
+bench from four random starts.
+Sign-off's crossings check lists the reset crossings of release 2.0 and
+later in signoff/eyrie_frm.resets.toml.
 
-The new layouts needed two changes of their own. Releases 2.0 and 2.1 give
-each tie load its own tie cell ahead of repair_design, since one buffered
-tie net across release 2.0's die read 1.00 ns of slew at ss against 0.75. In
-release 3.0 a small gated bank far from its gate gets a clkbuf_16 at its
-centre, since a PROFILE entry's gate stood 250 um from its registers (213 ps
-of clock slew at tt against 150).
+Layout. Releases 2.0 and 3.0 lay out the top of the clk_sys tree as a trunk
+ahead of the tree builder (doc/plan.rst, clk_sys tree), and a small gated
+bank far from its gate gets a clkbuf_16 at its centre. Release 2.1 keeps
+its gate copies and gives its clk_sys root mux a mux2_8 once the trees are
+built. Releases 2.0 and 2.1 give each tie load its own tie cell
+ahead of repair_design, and release 3.0 places its tie cells after it.
 
-Sign-off of run r23, each release's whole run with `--record` on its final
-layout, built by the layout scripts of commits c2b946a (release 2.0) and
-a7413a3 (releases 2.1 and 3.0), which this commit rebuilds unchanged (power at tt_025C_1v80 on the workload and slack on the sign-off
-extraction are estimates on the typical-only SRAM model; clocks at ss from
-`make check-clocks`):
+Sign-off of run r24, each release's whole run with `--record` on its final
+layout, built by the layout scripts of commit e8196de (power at tt_025C_1v80 on the workload and slack on
+the sign-off extraction are estimates on the typical-only SRAM model; clocks
+at ss from `make check-clocks`):
 
 | figure | release 2.0 | release 2.1 | release 3.0 |
 |---|---|---|---|
-| final DEF | afa993a7 | 0d61c600 | c8c6a3e1 |
-| sign-off verdict | SIGNOFF OPEN, 28 passed; goals and faults open on pending rows | SIGNOFF FAIL, 26 passed; rtl, goals and mutants failed (mutants now a pending row), faults open | SIGNOFF OPEN, 30 passed; faults open on its pending row |
-| own checks | all pass but check-clocks (clk_sys insertion) | all pass but equiv-final (below) | all pass but check-handoff (cfg_awvalid, as in r19) |
-| power | 63.77 mW (goal 50.0) | 57.68 mW (goal 55.0) | 65.68 mW (goal 66.8) |
-| setup, hold (func) | +0.355, +0.061 ns (shift hold +0.024) | +0.499, +0.077 ns | +1.081, +0.048 ns |
-| clk_sys insertion, skew | 3.570, 0.384 ns | 3.043, 0.364 ns | 3.018, 0.409 ns |
-| clock slew at tt | 125 ps | 126 ps | 123 ps |
-| mutants | 27 of 30 (90%) | 25 of 30 (83.3%) | 28 of 30 (93.3%) |
-| planted faults | 13 of 14 | 15 of 16 | 13 of 14 |
+| final DEF | ad16c0b9 | f73d2cce | d77ea6d7 |
+| sign-off verdict | SIGNOFF OPEN, 29 passed; goals open on the pending power row | SIGNOFF FAIL, 28 passed; rtl and goals failed, as before the mend | SIGNOFF PASS, 31 passed |
+| own checks | all pass | all pass but check-clocks (clk_sys insertion, pending) | all pass |
+| power | 64.30 mW (goal 50.0) | 58.46 mW (goal 55.0) | 65.91 mW (goal 66.8) |
+| setup, hold (func) | +0.387, +0.055 ns (shift hold +0.092) | +0.410, +0.080 ns (shift hold +0.093) | +0.779, +0.080 ns (shift hold +0.082) |
+| clk_sys insertion, skew | 3.068, 0.329 ns | 3.557, 0.582 ns | 3.101, 0.347 ns |
+| clock slew at tt | 120 ps | 118 ps | 135 ps |
+| mutants | 29 of 30 (96.7%), 20 of 20 in control | 26 of 30 (86.7%), 18 of 20 in control | 28 of 30 (93.3%), 20 of 20 in control |
+| planted faults | 13 of 13 | 15 of 15 | 13 of 13 |
 | stop-restart in sign-off's bench | 44,032 cycles | 44,032 cycles | 47,434 cycles |
-| synthesized, placed cells | 18,607, 26,321 | 18,639, 27,009 | 17,906, 25,350 |
-| cell area, utilization | 307,899 um2, 45.7% | 324,783 um2, 45.9% | 300,326 um2, 45.5% |
-| IR drop, 4 mW a SRAM | 0.12% | 0.11% | 0.13% |
+| synthesized, placed cells | 18,541, 26,951 | 18,479, 26,947 | 17,871, 25,714 |
+| cell area, utilization | 310,517 um2, 45.7% | 320,719 um2, 45.9% | 303,829 um2, 45.6% |
+| IR drop, 4 mW a SRAM | 0.13% | 0.11% | 0.14% |
 
-What is open after r23:
+What is open after r24:
 
-- Release 2.0's clk_sys insertion is 3.570 ns at ss against 3.5 ns (`make
-  check-clocks`): its new placement brings the counter snapshots, 512
-  registers behind one gate, over the limit, where run r16's gave 3.381 ns.
-  Three changes of the tree missed (runs/r23_reset_paths.rst), and the miss
-  stands in signoff/pending.
-- The planted fault drain_ignores_delineation shows at no port since the
-  mend, because the loss reset now reaches delineation's clear four cycles
-  after the drain ends, when delineation is always empty (a sweep of 1,200
-  losses). Sign-off's faults check is open on it for each release
-  (signoff/pending), and its mutant of the same term survives.
+- Release 2.1's clk_sys insertion is 3.557 ns at ss against 3.5 ns (`make
+  check-clocks`), on the falling edge at a lockup latch behind a transmit
+  buffer gate copy. The tree builder's top runs from the north root to the
+  die's centre and back, and the root mux's falling edge is 0.14 to 0.25 ns
+  later than its rising one. Four attempts missed (runs/r24_reset_paths.rst),
+  and the miss stands in signoff/pending. Release 2.1 had 3.043 ns in r23.
+- Release 2.1's sign-off still fails rtl (the RTL reader meets $mem_v2 in
+  count_q and fifo_data_q) and its power goal, as before the mend.
 - One clear that cuts two frames has no failing test: the ports do not show
   whether the confirming header of the first was checked, so
   `rx_reset_loss_tb` accepts one or two counts there.
-- rst_cfg_n now takes effect two clk_sys edges (at most 24 ns) after it
-  falls, where the requirements have each domain's reset assert at once.
-- Release 2.1's `make equiv-final` stops before the proof on its new final
-  netlist: the timing repair gave one copy of a transmit descriptor gate its
-  enable from a cloned cell, and tools/equiv_check.py folds a copy into its
-  gate only where both read one net through buffers. Sign-off's own
-  equivalence check of release 2.1 passes. Its port net check's failure test
-  now lifts the port net's dont_touch before it damages the net.
-- No release run from an empty build folder followed the last layout
-  change; each whole sign-off of r23 ran on its release's final layout in
-  this build folder.
+- The power-up bench catches its damage only from starts that leave the
+  counters' reset flop low, about one random start in four. Sign-off's
+  mutants check of release 2.1 caught the counter gate's mutant from the four
+  starts that its extra bench names, and another build of the RTL may move
+  the starts that catch it. About one random start in five also fails on the
+  RTL's own Gray pointer assertions before the reset acts; the four starts
+  pass.
+- Each whole sign-off of r24 ran on its release's final layout in the build
+  folder of this run, not from an empty one. The CI command passed on a clean
+  clone of commit f05b830 in 15 min 31 s.
 
-The old layouts, release 2.0's of run r16 (final DEF 7c61e385) and release
-3.0's of run r19 (87230aaa), rebuild at commit bc4002d with `make
-rebuild-2.0` and `make rebuild-3.0`; at this commit those targets check the
-new layouts' digests (afa993a7 and c8c6a3e1). The re-timing runs r17 and
-r21 (`make retime-2.0`, `make retime-banks`) read release 2.0's layout and
-were made on r16's, at their own commits.
+The layouts before this one rebuild at earlier commits: run r23's (final
+DEFs afa993a7, 0d61c600 and c8c6a3e1) at commit 657b51a, release 2.0's of
+run r16 (7c61e385) and release 3.0's of run r19 (87230aaa) at commit
+bc4002d, each with `make rebuild-2.0` and `make rebuild-3.0`. At this commit
+those targets check run r24's digests. The re-timing runs r17 and r21 (`make
+retime-2.0`, `make retime-banks`) read release 2.0's layout and were made on
+r16's, at their own commits.
 
 ## Release 2.1
 
@@ -127,7 +129,7 @@ statistics counters clocked only when they change (lp2/rtl.patch on release
 2.0's sources), in a new layout at release 1.2's outline. Its configuration is
 signoff/eyrie_frm_lp2.toml with the goal power_mw at most 55.0. It is not
 signed off yet: its best layout before the reset-path mend (flow 5 of run
-r22, commit 4d4934e) took 57.76 mW, and no release run was made. Run r23
+r22, commit 4d4934e) took 57.76 mW, and no release run was made. Run r24
 laid it out again with the mend (see Reset paths); the figures below are
 r22's.
 
@@ -155,26 +157,24 @@ setup when repaired apart.
 | clock slew at tt | within 150 ps (sign-off) | 139 ps (flow 4b) |
 | utilization | not compared | 45.88% |
 
-Run r23 (with the reset-path mend) gave 57.68 mW, setup +0.499 ns, hold
-+0.077 ns and clk_sys at 3.043 ns; its sign-off failed rtl, goals and
-mutants (see Reset paths). Open for release 2.1: the power goal (57.76
+Run r24 (with the reset-path mend) gave 58.46 mW, setup +0.410 ns, hold +0.080 ns and clk_sys
+at 3.557 ns, over the 3.5 ns limit (pending); its sign-off fails rtl and
+goals (see Reset paths). Open for release 2.1: the power goal (57.76
 against 55.0 mW in r22; what limits it is in run r22); sign-off's rtl check, which cannot read the RTL because each
 entry of count_q and of the egress fifo_data_q is written by a process of its
 own behind its gate (a whole sign-off of flow 4b passed 27 checks and failed
 rtl, goals and record); the hand-off views' check in a parent and the
 release run. Known and listed:
 
-- Sign-off's mutants passed in r22 with 6 of 50 drawn mutants surviving on
-  release 2.1's RTL, and fail in r23 with 7 (25 of 30, 18 of 20 in control;
-  signoff/pending): delineation's busy flag in the receive drain, which shows
-  at no port since the reset-path mend, joined the survivors of r22. Those
-  are the inner holds behind gates opened by the same term in the
-  egress (`out_first_q`) and the ingress (`ready_q`), whose mutated units
-  were proved equal to the unmutated ones; `pending_pli_q` loading in reset,
-  seen only on `out_start_pli` while `out_start` is low; the two earlier
-  survivors (`put_gray_q`, `read_bank_q`); and the transmit buffer's
-  `release_now` ignoring the transmit reset, which moves a restart by one
-  clk_sys cycle where the interface fixes no latency.
+- Sign-off's mutants catch 26 of 30 and 18 of 20 in control in r24, with
+  the loss-hold bench and the power-up bench as extra benches. The survivors
+  are the inner holds behind gates opened by the same term in the egress
+  (`out_first_q`) and the ingress (`ready_q`), whose mutated units were
+  proved equal to the unmutated ones; `pending_pli_q` loading in reset, seen
+  only on `out_start_pli` while `out_start` is low; the Gray copy's
+  `put_gray_q` and the packet buffer's `read_bank_q`; and the transmit
+  buffer's `release_now` ignoring the transmit reset, which moves a restart
+  by one clk_sys cycle where the interface fixes no latency.
 - The proofs of delineation, the descrambler and the egress with the packet
   buffer against release 2.0 ended undecided; the pair benches of
   `make lp2-checks` cover them on random input instead.
@@ -187,7 +187,7 @@ to their digests with the flow of commit a9ee53e (`make rebuild-2.0`,
 
 ## Release 3.0
 
-Run r23 replaced release 3.0's layout with one that carries the reset-path
+Run r24 replaced release 3.0's layout with one that carries the reset-path
 mend (see Reset paths, and the Targets table for its figures). The rest of
 this section gives run r19's release as it was made.
 
@@ -200,7 +200,8 @@ release run is r19, `make signoff` from an empty build folder on commit
 checks passed and the lock, the goals (power 66.01 mW against 66.8 mW) and
 the record (17 figures) applying. make ended with exit 2 on one own check,
 check-handoff: the hand-off model of cfg_awvalid is 65 ps pessimistic at ss
-against the check's 20 ps (the open items below). Every other own check and
+against the check's 20 ps (run r20 traced it; run r24's layout passes the
+check). Every other own check and
 every failure test passed in r19. The figures below are r19's unless a row
 names another run.
 
@@ -274,20 +275,22 @@ typical-only SRAM model):
 Building the releases. `make speed-flow` builds release 3.0 through the GDS
 and `make signoff-3.0` signs it off. `make rebuild-3.0` and `make
 rebuild-2.0` rebuild releases 3.0 and 2.0 from this checkout, check their
-final DEFs against run r23's digests (c8c6a3e1 and afa993a7) and run their
-lock, design and bench checks; at commit bc4002d the same targets check run
-r19's and r16's layouts (87230aaa and 7c61e385). `make signoff-2.0` is
+final DEFs against run r24's digests (d77ea6d7 and ad16c0b9) and run their
+lock, design and bench checks; at commit 657b51a the same targets check run
+r23's layouts (c8c6a3e1 and afa993a7), and at commit bc4002d run r19's and
+r16's (87230aaa and 7c61e385). `make signoff-2.0` is
 release 2.0's whole sign-off. `make rebuild-1.2` rebuilds releases 1.0, 1.1
 and 1.2 with their DEF digests checked (r07's, r09's and r11's) and runs
 release 1.2's lock, design and bench checks; `make signoff-1.2` is release
 1.2's whole sign-off. On commit 56c3afa `make rebuild-1.2` matched all five
 digests of releases 1.0, 1.1 and 1.2 and passed release 1.2's lock, design
-and bench checks; it was not run again after r23.
+and bench checks; it was not run again after r24.
 
 ## Release 2.0
 
-Run r23 replaced release 2.0's layout with one that carries the reset-path
-mend (see Reset paths). The rest of this section gives run r16's release as
+Run r24 replaced release 2.0's layout with one that carries the reset-path
+mend, release 3.0's clk_sys trunk and its clock buffers for small gated
+banks (see Reset paths). The rest of this section gives run r16's release as
 it was made.
 
 Release 2.0 is the low-power derivative: exactly release 1.2's function, cycle
@@ -452,39 +455,39 @@ rebuild to r09's digests; the rest of r09 was not run again.
 
 ## Targets and results
 
-Release 3.0, run r23 (its layout with the reset-path mend, final DEF
-c8c6a3e1) unless a row names another run; its limits are the 91 MHz grade's.
+Release 3.0, run r24 (its layout with the reset-path mend, final DEF
+d77ea6d7) unless a row names another run; its limits are the 91 MHz grade's.
 
 | target | specification | measured (release 3.0) | run | status |
 |---|---|---|---|---|
-| setup slack, every mode and corner, extracted, 5% OCV | 0 ns or more at clk_sys 11.0 ns | +1.081 ns (func, ss_100C_1v60); shift +10.062 ns | r23 | met |
-| hold slack, every mode and corner | 0 ns or more | +0.048 ns (func, ff_n40C_1v95); shift +0.100 ns | r23 | met |
-| recovery and removal on every asynchronous reset pin | met at both corners | met in every mode and corner (sign-off slack) | r23 | met |
-| clock skew in each functional domain, SRAM pins included | 0.6 ns | clk_sys 0.409, clk_cfg 0.203, clk_tx 0.173, clk_rx 0.175 ns at ss, on the sign-off extraction | r23, check-clocks | met |
-| insertion delay | 3.5 ns (the grade's plan aims at 3.2 ns for clk_sys); clk_cfg 4.0 ns from the clk_sys pin | clk_sys 3.018 ns, clk_cfg 3.578, clk_tx 1.922, clk_rx 2.274 ns at ss, on the sign-off extraction | r23, check-clocks | met |
-| clock slew | 150 ps at the typical corner; 0.75 ns in the constraints | 123 ps | r23, clocks | met |
-| port skew at port registers | sign-off's limits | clk_sys 0.17 ns of 0.5 in func; scan_clk 0.95 ns of 1.2 in shift | r23, clocks | met |
-| outline | 46% in a 2:1 rectangle, long side north; die 5.83 to 5.95 mm2 | die 5.889 mm2, 45.5%; pins, rows and SRAM places as in release 1.2 | r23, goals | met |
-| signals on met1 to met4, power on met4 and met5 | no other layer | as specified | r23, routing | met |
-| static IR drop | 3% per rail, 4 mW per SRAM | 0.13% (2.28 mV); at the SRAMs' measured power 0.11% VDD, 0.12% VSS (`make ir-measured`) | r23 | met |
-| DRC, LVS, antennas, routing | clean | 0 DRC errors, LVS clean, 0 antenna nets, 0 router violations | r23 | met |
-| equivalence of the final netlist | proved | sign-off's equiv and rtl pass; `make equiv-final` proves the final netlist equal to release 3.0's RTL, exit 0 | r23 | met |
-| crossings | every crossing listed with its scheme | 17 of 17; the soft and loss resets into the modem clocks and rst_cfg_n into clk_sys meet synchronizers | r23 | met |
-| function against release 2.0 | the same at the ports | the locked bench passes unchanged at `+period_ns=11`; `make speed-equiv-releases` proves the three changed units equal to release 2.0's (exit 0) | r23 | met by unit |
-| bench runs at 11 ns | all pass | 18 of 18 on RTL; gatesim on the synthesized and final netlists (24 of 24); `rx_overflow_loss` passes on its seed; the reset-path benches pass | r23 | met |
-| the bench's clk_sys-cycle bounds at 11 ns | under each bound | stop-restart 46,211 to 47,561 of 50,000 (within 5%), restart 2,986 of 4,000, s_axis stall 268 of 1,500 | r23, speed-margins | met |
-| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | r23 | met |
-| mutants | 85%, 70% in control | 28 of 30 (93.3%), 20 of 20 in control, with the loss-hold bench as an extra bench | r23 | met |
-| planted faults | each caught | 13 of 14; drain_ignores_delineation shows at no port since the mend (signoff/pending) | r23 | open |
-| SRAM clock gates | each macro pin clocked exactly in its selected cycles | 16 gates, each driving its pin alone within 20 um; `make lp-gate-check` on release 3.0's frm_sram | r23 | met |
-| carrier throughput | at least 1,200 Mb/s | 1,200 Mb/s (workload run at 11 ns) | r23 | met |
-| scan | eight chains, shift through every chain | 8 chains of 704 to 705 flops; every chain shifts on the final netlist | r23, scan-shift | met |
-| control outputs after reset, four states | none unknown | none, on RTL and the final netlist (the run's own clk_sys of 12 ns) | r23, reset-x | met |
-| stop-restart run | under 50,000 clk_sys cycles; passes on RTL and the final netlist | ten seeds on release 3.0's RTL at 11 ns in 46,211 to 47,561 cycles; seed 2 passes on the final netlist; 47,434 in sign-off's bench | r23, stop-restart | met |
-| hand-off views | views that a parent can read, modes func and shift | within 12 ps of the block's port slack in a parent at every corner in both modes, but cfg_awvalid 65 ps pessimistic at ss (as in r19) | r23, check-handoff | open |
-| size | ceiling 72,000 cells | 17,906 synthesized, 25,350 placed, 300,326 um2 of cells | r23 | met |
-| power (workload run at 11 ns, typical corner) | release 3.0's goal: at most 66.8 mW | 65.68 mW, 38.06 mW of it the SRAMs (32.00 added by sign-off), 10.18 the clock trees (estimate) | r23 | met |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN eyrie_frm_91, 30 checks passed, lock, goals and record applying, faults open on the one pending row; run r19's layout before the mend had SIGNOFF PASS | r23 | open |
+| setup slack, every mode and corner, extracted, 5% OCV | 0 ns or more at clk_sys 11.0 ns | +0.779 ns (func, ss_100C_1v60); shift +11.717 ns | r24 | met |
+| hold slack, every mode and corner | 0 ns or more | +0.080 ns (func, ff_n40C_1v95); shift +0.082 ns | r24 | met |
+| recovery and removal on every asynchronous reset pin | met at both corners | met in every mode and corner (sign-off slack) | r24 | met |
+| clock skew in each functional domain, SRAM pins included | 0.6 ns | clk_sys 0.347, clk_cfg 0.092, clk_tx 0.194, clk_rx 0.053 ns at ss, on the sign-off extraction | r24, check-clocks | met |
+| insertion delay | 3.5 ns (the grade's plan aims at 3.2 ns for clk_sys); clk_cfg 4.0 ns from the clk_sys pin | clk_sys 3.101 ns, clk_cfg 3.383, clk_tx 1.957, clk_rx 2.277 ns at ss, on the sign-off extraction | r24, check-clocks | met |
+| clock slew | 150 ps at the typical corner; 0.75 ns in the constraints | 135 ps | r24, clocks | met |
+| port skew at port registers | sign-off's limits | clk_sys 0.15 ns of 0.5 in func; scan_clk 1.13 ns of 1.2 in shift | r24, clocks | met |
+| outline | 46% in a 2:1 rectangle, long side north; die 5.83 to 5.95 mm2 | die 5.889 mm2, 45.6%; pins, rows and SRAM places as in release 1.2 | r24, goals | met |
+| signals on met1 to met4, power on met4 and met5 | no other layer | as specified | r24, routing | met |
+| static IR drop | 3% per rail, 4 mW per SRAM | 0.14% (2.43 mV); at the SRAMs' measured power 0.12% on VDD and VSS (`make ir-measured`) | r24 | met |
+| DRC, LVS, antennas, routing | clean | 0 DRC errors, LVS clean, 0 antenna nets, 0 router violations | r24 | met |
+| equivalence of the final netlist | proved | sign-off's equiv and rtl pass; `make equiv-final` proves the final netlist equal to release 3.0's RTL, exit 0 | r24 | met |
+| crossings | every crossing listed with its scheme | 17 of 17; the soft and loss resets into the modem clocks and rst_cfg_n into clk_sys meet synchronizers | r24 | met |
+| function against release 2.0 | the same at the ports | the locked bench passes unchanged at `+period_ns=11`; `make speed-equiv-releases` proves the three changed units equal to release 2.0's (exit 0) | r24 | met by unit |
+| bench runs at 11 ns | all pass | 18 of 18 on RTL; gatesim on the synthesized and final netlists (24 of 24); `rx_overflow_loss` passes on its seed; the reset-path benches pass | r24 | met |
+| the bench's clk_sys-cycle bounds at 11 ns | under each bound | stop-restart 46,211 to 47,561 of 50,000 (within 5%), restart 2,986 of 4,000, s_axis stall 268 of 1,500 | r24, speed-margins | met |
+| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | r24 | met |
+| mutants | 85%, 70% in control | 28 of 30 (93.3%), 20 of 20 in control, with the loss-hold bench as an extra bench | r24 | met |
+| planted faults | each caught | 13 of 13 | r24 | met |
+| SRAM clock gates | each macro pin clocked exactly in its selected cycles | 16 gates, each driving its pin alone within 20 um; `make lp-gate-check` on release 3.0's frm_sram | r24 | met |
+| carrier throughput | at least 1,200 Mb/s | 1,200 Mb/s (workload run at 11 ns) | r24 | met |
+| scan | eight chains, shift through every chain | 8 chains of 704 to 705 flops; every chain shifts on the final netlist | r24, scan-shift | met |
+| control outputs after reset, four states | none unknown | none, on RTL and the final netlist (the run's own clk_sys of 12 ns) | r24, reset-x | met |
+| stop-restart run | under 50,000 clk_sys cycles; passes on RTL and the final netlist | ten seeds on release 3.0's RTL at 11 ns in 46,211 to 47,561 cycles; seed 2 passes on the final netlist; 47,434 in sign-off's bench | r24, stop-restart | met |
+| hand-off views | views that a parent can read, modes func and shift | within 18 ps of the block's port slack in a parent at every corner in both modes (20 ps allowed) | r24, check-handoff | met |
+| size | ceiling 72,000 cells | 17,871 synthesized, 25,714 placed, 303,829 um2 of cells | r24 | met |
+| power (workload run at 11 ns, typical corner) | release 3.0's goal: at most 66.8 mW | 65.91 mW, 38.07 mW of it the SRAMs (32.00 added by sign-off), 10.40 the clock trees (estimate) | r24 | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS eyrie_frm_91, 31 checks passed, lock, goals and rebuilt views applying (a run with `--record`, so the record check writes the rows) | r24 | met |
 
 Slack, power and IR-drop figures rest on the typical-only SRAM model and are
 estimates.
@@ -494,18 +497,18 @@ estimates.
 Closed: the specification (doc/interface.rst, doc/plan.rst with release
 2.0's power section and release 3.0's grade section), the review table
 (doc/design_review.rst, with the release 3.0 plan's DR-20 to DR-24, the
-cases RC-34 to RC-43 and the reset-path faults RP-1 to RP-6) and the
+cases RC-34 to RC-43 and the reset-path faults RP-1 to RP-8) and the
 integration notes (doc/integration.rst); all RTL units, with the reset-path
 mend in releases 2.0, 2.1 and 3.0; the reference model and the top-level testbench, locked since commit
 036c72e; constraints for modes func and shift with a reason on every
 exception, and the 91 MHz grade's from one clk_sys period; the flow from
 synthesis to GDS (scan flops and eight chains with lockup latches, clock
-trees with the clk_cfg divider at the clk_sys root and, in release 3.0, a
-clk_sys trunk laid out ahead of the tree builder, repair in both modes and
+trees with the clk_cfg divider at the clk_sys root and, in releases 2.0 and
+3.0, a clk_sys trunk laid out ahead of the tree builder, repair in both modes and
 corners, routing on met1 to met4, an ECO stage and an antenna round on the
 routed layout, fill and the GDS merge); release 1.0's layout, the functional
 ECOs of releases 1.1 and 1.2 rebuilt from this checkout to their digests;
-releases 2.0, 2.1 and 3.0 laid out again with the mend (run r23); release
+releases 2.0, 2.1 and 3.0 laid out again with the mend (run r24); release
 3.0's RTL patch, its layout, configuration and own checks; the hand-off views of release 3.0 in modes func and shift and
 their check in a parent design; the project's own checks (floorplan and
 scan, supply layers, scan shift, four-state reset, the model's self-test,
@@ -523,25 +526,13 @@ resets/rtl.patch for release 2.0, speed/rtl.patch for release 3.0 and
 lp2/rtl.patch for release 2.1 (each on release 2.0's sources), applied by
 make to a copy.
 
-Open: signoff/pending holds release 2.0's power goal (63.77 mW in run r23,
+Open: signoff/pending holds release 2.0's power goal (64.30 mW in run r24,
 63.14 mW in r16, against 50.0 mW after three attempts, run r13; what limits
-it is in the release 2.0 section), release 2.0's clk_sys insertion (3.570 ns
-against 3.5 ns, run r23), and the planted fault drain_ignores_delineation,
-which no bench can catch since the reset-path mend, for releases 2.0, 2.1 and
-3.0. Release 2.1's sign-off fails as described in its section. These
-weaknesses are known and listed:
+it is in the release 2.0 section) and release 2.1's clk_sys insertion
+(3.518 ns against 3.5 ns after four attempts, run r24). Release 2.1's
+sign-off fails as described in its section. These weaknesses are known and
+listed:
 
-- `make check-handoff` fails on one port of release 3.0: the hand-off model
-  of cfg_awvalid gives 65 ps less setup slack than the block's own timing at
-  ss (39 ps at tt), in modes func and shift alike, against the check's 20 ps.
-  The model is pessimistic there, so a parent is not misled into a miss.
-  Run r20 found the cause: the timing repair behind the tree put a NAND
-  input of cfg_awvalid's path on the cfg_awready port net, and the model
-  writer times every input with the outputs loaded at about 0.2 pF (the
-  block reads 6.071 ns at ss with 0.2 pF there, the parent 6.070 ns).
-  Release 3.0's layout of run r23 shows the same 65 ps, and its cause was
-  not traced again; the check was not changed. Release 2.1 keeps its output
-  port nets apart (`make check-port-nets`), and release 2.0 passes the check.
 - `make speed-rx-overflow-loss` (release 1.2's run `rx_overflow_loss` at 11
   ns) passes on its seed, 13, but its full-buffer cases assume the first lost
   word no later than word 378, which holds at 12 ns; at 11 ns it comes at
@@ -576,16 +567,15 @@ weaknesses are known and listed:
   pins the releases differ only at the sixteen clock pins. The whole design
   with the model was undecided after 20 minutes (exit 2). Release 3.0 against
   2.0 is proved for the three units that it changes.
-- Mutants, run r23: 28 of 30 and 20 of 20 in control logic in release 3.0,
-  27 of 30 in release 2.0, each with the loss-hold bench as an extra bench
-  (by the design's own bench alone 86.7% and 83.3%; sign-off counts extra
-  benches except at `--release`, which no make target uses). The survivors
-  are the Gray copy's clear at release, stuck at 0 (frm_tx_buffer), the
-  packet buffer's read enable in release 2.0, and delineation's busy flag
-  dropped from the receive drain, which shows at no port since the mend
-  (the same as the fault drain_ignores_delineation). tb/README.rst argues that no sequence at the
-  ports within the specification shows the survivor, so no test answers it;
-  the argument is not proved by a tool. The run `rx_overflow_loss` is not one of the sign-off bench's
+- Mutants, run r24: 28 of 30 and 20 of 20 in control logic in release 3.0,
+  29 of 30 and 20 of 20 in release 2.0, each with the loss-hold bench as an
+  extra bench (sign-off counts extra benches except at `--release`, which no
+  make target uses). The survivors are the transmit buffer's release term
+  in the Gray copy (`release_now` stuck at 0) in both, and the packet
+  buffer's read enable in release 3.0, which release 2.0's check sets aside.
+  tb/README.rst argues that no sequence at the ports within the
+  specification shows the first, so no test answers it; the argument is not
+  proved by a tool. The run `rx_overflow_loss` is not one of the sign-off bench's
   twelve runs (its limit), so coverage and mutants do not count it; the
   count's logic is exercised in the sign-off runs only by `stalls` and
   `rx_ready_mid_codeword`.
@@ -662,8 +652,9 @@ connected), equivalence of the placed netlist with the RTL, `signoff run
 --early` on the placed DEF, and the floorplan, scan and supply-layer check
 together with its tests on damaged layouts, and the reset-path benches on
 the RTL of releases 2.0, 2.1 and 3.0 with and without their mend (`make
-resets-checks`). CI does not build the released layout. On a clean clone of commit a6b81f5 with an empty HOME, `.ci/run`
-passed in 9 minutes 27 seconds beside other runs.
+resets-checks`). CI does not build the released layout. On a clean clone
+of commit f05b830 with an empty HOME, `.ci/run` passed in 15 minutes 31
+seconds beside other runs.
 
 The whole flow and sign-off run outside CI with `make signoff`. It builds
 release 2.1 through the GDS (`make lp2-flow`), runs the sign-off extraction
