@@ -161,4 +161,4 @@ What failed or went unchecked
   the plain build); about one random start in five also fails on the RTL's
   own Gray pointer assertions before the reset acts.
 - No whole sign-off ran from an empty build folder. The CI command passed on
-  a clean clone of commit f05b830 in 15 min 31 s.
+  a clean clone of commit 5f85212 in 9 min 16 s.

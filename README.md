@@ -111,7 +111,7 @@ What is open after r24:
   pass.
 - Each whole sign-off of r24 ran on its release's final layout in the build
   folder of this run, not from an empty one. The CI command passed on a clean
-  clone of commit f05b830 in 15 min 31 s.
+  clone of commit 5f85212 in 9 min 16 s.
 
 The layouts before this one rebuild at earlier commits: run r23's (final
 DEFs afa993a7, 0d61c600 and c8c6a3e1) at commit 657b51a, release 2.0's of
@@ -653,8 +653,8 @@ connected), equivalence of the placed netlist with the RTL, `signoff run
 together with its tests on damaged layouts, and the reset-path benches on
 the RTL of releases 2.0, 2.1 and 3.0 with and without their mend (`make
 resets-checks`). CI does not build the released layout. On a clean clone
-of commit f05b830 with an empty HOME, `.ci/run` passed in 15 minutes 31
-seconds beside other runs.
+of commit 5f85212 with an empty HOME, `.ci/run` passed in 9 minutes 16
+seconds.
 
 The whole flow and sign-off run outside CI with `make signoff`. It builds
 release 2.1 through the GDS (`make lp2-flow`), runs the sign-off extraction
