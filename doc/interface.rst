@@ -365,8 +365,9 @@ bit   name                effect
 Writing 0 to a soft reset bit has no effect. Each soft reset is a pulse of
 the minimum reset length (16 clk_cfg cycles). SOFT_RESET_SYS waits until
 neither ``s_axis`` nor ``m_axis`` is within a frame. From 8 clk_sys cycles
-after the write is accepted, no new frame is accepted at ``s_axis`` and none
-is started at ``m_axis``, so both leave the reset between frames. The switch
+after the write is accepted, no new frame is accepted at ``s_axis``, and
+``m_axis`` starts none but, at most, the frame after one that it is then
+within, so both leave the reset between frames. The switch
 must be reset together with rst_sys_n, which can cut a frame on either stream.
 
 STATUS:
