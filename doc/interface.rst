@@ -195,8 +195,9 @@ from the codeword before, so a flush can count what it discards exactly. A
 frame is counted once, however many codewords it touches.
 
 With a stop request the codeword in flight always finishes, so the count is
-exact. A loss of clk_tx or a clk_tx reset during a codeword cuts that codeword
-(see Resets), and every frame that touches it is counted, though a short frame
+exact. A loss of clk_tx or a clk_tx reset cuts the codeword in flight when it
+clears the transmit port (see Resets and Clock stop and loss), and every frame
+that touches it is counted, though a short frame
 that lay wholly in its sent part may still reach the far end.
 
 A frame whose tlast is wrong is counted in TX_DROP_LENGTH once the block
@@ -489,7 +490,8 @@ follows the start of the pulse, at the clk_cfg edge after the one at which the
 CTRL write is accepted. ``mtx_valid``
 falls then, and a word that the encoder takes at that edge still counts. The
 loss reset and the reset that ``mtx_stop_ack`` requests also clear a modem
-domain on an edge of its clock while that clock runs.
+domain on an edge of its clock while that clock runs. Only a loss declared
+while its clock is still stopped clears the domain at once.
 None of them touches the control port. A reset of one domain alone leaves the
 other domains running. A dual-clock buffer is reset as a unit whenever either
 of its domains is.
@@ -531,9 +533,14 @@ unless that word carried ``mrx_last``, the words after the return up to the
 next ``mrx_last`` close the codeword that the loss cut, so they are discarded
 too. The first codeword stored is the first that starts once the port is
 ready. A clk_tx loss without a stop request
-flushes the transmit buffer as a stop does. Its codeword in flight is cut, and
-when clk_tx returns the transmit port completes it with idle words and
-``mtx_last``.
+flushes the transmit buffer as a stop does. A loss declared while clk_tx is
+still stopped clears the transmit port at once. Its codeword in flight is cut,
+and when clk_tx returns the transmit port completes it with idle words and
+``mtx_last``. A gap of about 17 to 20 clk_sys cycles can end before the loss
+is declared. The loss then clears the transmit port just after the second or
+third clk_tx edge after it is declared. The words that the encoder takes up to
+that edge continue the old stream, and the codeword in flight at that edge is
+the one that is cut and completed with idle words.
 
 Where requests meet
 -------------------

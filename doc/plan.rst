@@ -77,11 +77,14 @@ Resets
 
 Each domain has its own reset input. A two-flop reset synchronizer
 (frm_reset_sync) asserts at once and releases on the second edge of the
-domain's own clock. Only rst_sys_n, rst_tx_n, rst_rx_n and a clock declared
-stopped assert a domain's reset at once. A request that another domain makes of a running
+domain's own clock. Only rst_sys_n, rst_tx_n, rst_rx_n and a loss declared
+while its clock is still stopped assert a domain's reset at once. A request that another domain makes of a running
 clock first passes a two-flop synchronizer on that clock: SOFT_RESET_TX and
-SOFT_RESET_RX from the register file, and the clk_rx loss reset once clk_rx
-runs again. The stop acknowledge is itself a clk_tx flop, and rst_cfg_n is
+SOFT_RESET_RX from the register file, and a loss reset that finds its clock
+running. The monitor declares a loss about 18 clk_sys cycles after the last
+edge, so a short gap can end first. A flop on the modem clock, cleared by the
+monitor eight quiet cycles into the gap, records whether an edge came since,
+and an edge turns the loss's direct clear off. The stop acknowledge is itself a clk_tx flop, and rst_cfg_n is
 sampled on clk_sys, whose edges are clk_cfg's too, before it clears any flop
 (its release sets that synchronizer at once, so the clk_cfg reset ends as it
 would without it). Only the control port's outputs and handshakes follow

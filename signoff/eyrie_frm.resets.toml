@@ -11,10 +11,11 @@ reason = "rst_cfg_n is sampled on clk_sys before it clears the clk_cfg registers
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.pulse_q", "u_clkrst.rx_loss_q"]
-to = ["u_clkrst.u_tx_soft_sync.stage1_q", "u_clkrst.u_rx_soft_sync.stage1_q", "u_clkrst.u_rx_loss_sync.stage1_q"]
+from = ["u_regs.pulse_q", "u_clkrst.rx_loss_q", "u_clkrst.u_monitor_tx.active_q"]
+to = ["u_clkrst.u_tx_soft_sync.stage1_q", "u_clkrst.u_rx_soft_sync.stage1_q", "u_clkrst.u_rx_loss_sync.stage1_q",
+      "u_clkrst.u_tx_active_sync.stage1_q"]
 modes = ["func"]
-reason = "SOFT_RESET_TX, SOFT_RESET_RX and the loss reset, levels of at least 16 clk_cfg cycles that assert the modem resets on an edge of their own clock"
+reason = "SOFT_RESET_TX, SOFT_RESET_RX and the loss resets, levels of at least 16 clk_cfg or clk_sys cycles that assert the modem resets on an edge of their own clock"
 
 [[crossing]]
 scheme = "reset"
@@ -24,7 +25,8 @@ reason = "the reset inputs assert at any time and release through the reset sync
 
 [[crossing]]
 scheme = "reset"
-from = ["u_clkrst.rx_lost_q", "u_clkrst.u_monitor_tx.active_q", "u_clkrst.u_tx_reset.chain_q",
+from = ["u_clkrst.rx_lost_q", "u_clkrst.u_monitor_tx.active_q", "u_clkrst.u_monitor_tx.quiet_pulse_q",
+        "u_clkrst.u_monitor_rx.quiet_pulse_q", "u_clkrst.u_tx_reset.chain_q",
         "u_clkrst.u_rx_reset.chain_q", "u_rx.u_rx_buffer.sys_ready_q"]
 modes = ["func"]
-reason = "a loss or a stopped clock, which clears a modem domain at once only while its clock is declared stopped, and the modem resets and the receive buffer's unit reset seen in another domain"
+reason = "a loss, which clears a modem domain at once only while its clock is still stopped, the monitors' quiet pulses, which clear the flops that record a modem clock edge since, and the modem resets and the receive buffer's unit reset seen in another domain"
