@@ -52,10 +52,17 @@ resets_start_name = $(if $(filter 1,$(1)),ones,$(subst :,_,$(1)))
 # that clears the registers, which asserts two clk_sys edges late.
 RESETS_CFG_DAMAGE = tests/cases/resets_cfg_port_damage.sed
 
+# Gaps of 17 to 21 clk_sys cycles in clk_tx and clk_rx, whose loss the
+# monitor may declare only after the clock has returned, two longer gaps, and
+# clk_rx gaps of 22 to 40 cycles, whose drain can end after the return. Its
+# test lets a declared loss clear the modem domain at once again, whether or
+# not the clock has returned.
+RESETS_LOSS_GAP_DAMAGE = tests/cases/resets_loss_gap_damage.sed
+
 define resets_release
 resets-checks-$(1): $(foreach b,$(RESETS_BENCHES),resets-$(1)-$(b) resets-before-$(1)-$(b)) \
   resets-loss-hold-$(1) test-resets-loss-hold-$(1) resets-$(1)-cfg_reset test-resets-cfg-port-$(1) \
-  resets-power-up-$(1)
+  resets-$(1)-loss_gap test-resets-loss-gap-$(1) resets-power-up-$(1)
 
 resets-loss-hold-$(1): $(1)-sources
 	$$(call sim_run,resets/$(1)/rx_loss_hold,rx_loss_hold_tb,build/$(1)/src/model/frm_model_pkg.sv $$(call resets_files,build/$(1)/design.json) $(RESETS_CHECKS)/rx_loss_hold_tb.sv,,$(RESETS_PERIOD_$(1)))
@@ -90,6 +97,20 @@ test-resets-cfg-port-$(1): $(1)-sources
 	$$(call sim_run,resets/$(1)_cfg_damage/cfg_reset,cfg_reset_tb,$(RESETS_DIR)/cfg_damage/$(1)/src/model/frm_model_pkg.sv $$(call resets_files,$(RESETS_DIR)/cfg_damage/$(1)/design.json) $(RESETS_CHECKS)/cfg_reset_tb.sv,,$(RESETS_PERIOD_$(1)))
 	$$(call sim_must_fail,resets/$(1)_cfg_damage/cfg_reset,RESETS PASS,$$(shell sed -n 's/^# expect: //p' $(RESETS_CFG_DAMAGE)))
 	@echo "control port bench: fails on $(RESETS_CFG_DAMAGE) as expected"
+
+test-resets-loss-gap-$(1): $(1)-sources
+	@rm -rf $(RESETS_DIR)/loss_gap_damage/$(1) && mkdir -p $(RESETS_DIR)/loss_gap_damage/$(1)
+	@cp -r build/$(1)/src $(RESETS_DIR)/loss_gap_damage/$(1)/src
+	@sed -i -f $(RESETS_LOSS_GAP_DAMAGE) $(RESETS_DIR)/loss_gap_damage/$(1)/src/rtl/frm_clkrst.sv
+	@! grep -Eq 'tx_clock_active \| tx_ticked|rx_lost_q & ~rx_ticked' $(RESETS_DIR)/loss_gap_damage/$(1)/src/rtl/frm_clkrst.sv \
+	  || { echo "loss gap bench: $(RESETS_LOSS_GAP_DAMAGE) left a loss term that waits for the clock"; exit 1; }
+	@python3 scripts/eco_design.py $(RESETS_DIR)/loss_gap_damage/$(1)/src $(RESETS_DIR)/loss_gap_damage/$(1)/design.json > /dev/null
+	$$(call sim_run,resets/$(1)_loss_gap_damage/loss_gap,loss_gap_tb,$(RESETS_DIR)/loss_gap_damage/$(1)/src/model/frm_model_pkg.sv $$(call resets_files,$(RESETS_DIR)/loss_gap_damage/$(1)/design.json) $(RESETS_CHECKS)/loss_gap_tb.sv,,$(RESETS_PERIOD_$(1)))
+	$$(call sim_must_fail,resets/$(1)_loss_gap_damage/loss_gap,RESETS PASS,$$(shell sed -n 's/^# expect: //p' $(RESETS_LOSS_GAP_DAMAGE)))
+	@count=$$$$(grep -Ec '$$(shell sed -n 's/^# expect rx: //p' $(RESETS_LOSS_GAP_DAMAGE))' $(SIM_DIR)/resets/$(1)_loss_gap_damage/loss_gap.log); \
+	  [ $$$$count -gt 0 ] || { echo "loss gap bench: no clk_rx case failed on $(RESETS_LOSS_GAP_DAMAGE)"; exit 1; }; \
+	  echo "loss gap bench: $$$$count clk_rx cases fail as expected too"
+	@echo "loss gap bench: fails on $(RESETS_LOSS_GAP_DAMAGE) as expected"
 
 resets-$(1)-%: $(1)-sources
 	$$(call sim_run,resets/$(1)/$$*,$$*_tb,build/$(1)/src/model/frm_model_pkg.sv $$(call resets_files,build/$(1)/design.json) $(RESETS_CHECKS)/$$*_tb.sv,,$(RESETS_PERIOD_$(1)))
