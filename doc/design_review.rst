@@ -604,12 +604,13 @@ RC-58  Gate-level runs: registers behind a gate     open      in a three-cell te
 Reset paths
 -----------
 
-Five faults of the reset paths were shown in releases 2.0, 2.1 and 3.0, each
+Faults of the reset paths were shown in releases 2.0, 2.1 and 3.0, each
 with its failing case, and mended in all three (resets/rtl.patch). Each own
 bench below fails on the sources without the mend and passes with it
 (``make resets-checks``). ``cfg_reset_tb`` passes without the whole mend and
 fails on the port reset that RP-6 alone gave, which its damage script puts
-back.
+back. ``loss_gap_tb`` fails on the sources with the mend of RP-1 to RP-8
+alone and on its damage script, which takes the RP-9 flop out again.
 
 =====  ===========================================  ========  ==========================================  ===================================
 id     failing case                                 severity  fix                                         covered by
@@ -634,7 +635,7 @@ RP-4   SOFT_RESET_TX, or the reset of a stop        high      fixed: SOFT_RESET_
        encoder takes 2L + 1 halves.                           reset itself
 RP-5   SOFT_RESET_RX, or the loss reset after       medium    fixed: both pass two-flop synchronizers on  ``reset_phase_tb``: 5 receive
        clk_rx returns, clears clk_rx logic between            clk_rx; the loss reset clears at once only  cases; sign-off crossings
-       its edges.                                             while clk_rx is declared lost
+       its edges.                                             while clk_rx is still stopped (RP-9)
 RP-6   rst_cfg_n falls in the setup window of the   high      fixed: rst_cfg_n is sampled on clk_sys      ``reset_phase_tb``: rst_cfg_n at
        clk_sys edge at which the mapper loads a               before it clears the clk_cfg registers;     seven phases, with a soft reset
        profile: the length and the index resolve              its release sets the sampler at once        pending or active in three
@@ -653,4 +654,27 @@ RP-8   The receive drain's wait for delineation     low       removed: the wait,
        never completes, so the frame ending in the                                                        with the clear one or two cycles
        word counts in RX_DROP_LOSS whether or not                                                         early)
        the word reaches reassembly.
+RP-9   A clk_tx gap of 17 to 20 clk_sys cycles      high      fixed: a flop on each modem clock, cleared  ``loss_gap_tb``: gaps of 17.0 to
+       ends before the monitor declares the loss,             by the monitor's quiet pulse eight quiet    20.9 cycles in steps of 0.1 on
+       which then clears the transmit port between            cycles into a gap and set by the next       both modem clocks, clk_rx gaps of
+       clk_tx edges (``mtx_valid`` fell 13.0 ns               edge, turns the loss's direct clear off     22 to 40 cycles, 205 cases on each
+       after the first edge after a 213.4 ns gap              once the clock has returned. The loss then  release (66, 66 and 68 fail with
+       on release 2.1). The clk_rx loss term did              clears through a two-flop synchronizer on   RP-1 to RP-8 alone, 67, 67 and 69
+       the same when the drain ended after clk_rx             that clock (u_tx_active_sync, or            on resets_loss_gap_damage.sed);
+       returned and before it was declared                    u_rx_loss_sync), just after the second      sign-off crossings, which lists
+       running.                                               edge after the declaration                  the quiet pulses as scheme other
 =====  ===========================================  ========  ==========================================  ===================================
+
+Two effects of the RP-9 flop are known and left as they are. When a loss
+cleared a modem domain while its clock was stopped, the first edge after the
+return sets the flop one edge before the synchronizer holds the loss, so the
+clear of that domain's reset synchronizer is released for one clock cycle.
+Its first stage is set at the second edge and cleared again at once, and its
+output, the domain reset, stays low (``loss_gap_tb`` sees no change of
+tx_rst_n or rx_rst_n there). A modem clock edge that comes within a flop's
+setup window of the clk_sys edge that declares the loss can leave a runt on
+the direct clear. The synchronizer then clears the domain fully from the
+second edge, and ``mtx`` may carry a corrupt word until then. The
+quiet pulse clears a single flop, which sign-off's reset scheme does not
+take (it needs two stages), so the crossing is listed as scheme other with
+its reason and is not verified by sign-off.

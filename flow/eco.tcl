@@ -97,13 +97,19 @@ proc ends_under {delay margin} {
   }
   dict size $ends
 }
+# A release whose layout this extraction reads further above sign-off's
+# sets a hold margin of its own for this stage.
+set hold_margin $::env(HOLD_MARGIN)
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+}
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 if {abs($setup) > 1e6 || abs($hold) > 1e6} {
   error "mode $mode at corner $corner times no path"
 }
 set setup_ends [ends_under max $::env(SETUP_MARGIN)]
-set hold_ends [ends_under min $::env(HOLD_MARGIN)]
+set hold_ends [ends_under min $hold_margin]
 set slews [sta::max_slew_violation_count]
 set caps [sta::max_capacitance_violation_count]
 set fanouts [sta::max_fanout_violation_count]
@@ -117,7 +123,7 @@ foreach net [$block getNets] {
 }
 puts "eco $step $scene: [file tail $layout], [llength [$block getInsts]] instances, $routed of [llength [$block getNets]] nets routed"
 puts [format "eco %s %s: setup %+.3f ns (%d ends under %.2f), hold %+.3f ns (%d ends under %.2f), slew %d, capacitance %d, fanout %d: %s" \
-  $step $scene $setup $setup_ends $::env(SETUP_MARGIN) $hold $hold_ends $::env(HOLD_MARGIN) $slews $caps $fanouts \
+  $step $scene $setup $setup_ends $::env(SETUP_MARGIN) $hold $hold_ends $hold_margin $slews $caps $fanouts \
   [expr {$violates ? "violates" : "clean"}]]
 
 if {$step eq "check"} {
@@ -169,7 +175,7 @@ if {$setup_ends} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 }
 if {$hold_ends} {
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  repair_timing -hold -hold_margin $hold_margin
 }
 
 # Only new, resized and moved cells are legalized. Every other placed cell

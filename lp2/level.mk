@@ -28,3 +28,6 @@ $(FLOW_DIR)/8_cts.odb: $(call content,lp2/gate_copies.tcl lp2/clock_divider.tcl)
 
 # The repairs behind the tree and on the global routes keep both modes.
 $(FLOW_DIR)/9_cts_func.odb $(FLOW_DIR)/9_cts.odb $(FLOW_DIR)/10_grt.odb: $(call content,flow/scenes.tcl)
+
+# The ECO keeps a hold margin of its own.
+$(FLOW_DIR)/11_eco.odb: $(call content,lp2/settings.tcl)

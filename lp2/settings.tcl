@@ -22,3 +22,9 @@ set ::env(CLOCK_ROOT_MUX_CELL) sky130_fd_sc_hd__mux2_8
 # both corners, so that hold cells for mode shift stay out of the paths that
 # mode func needs.
 set ::env(REPAIR_SCENES) 1
+
+# ECO
+# On the run r25 layout the ECO's extraction read hold at the fast corner
+# 60 ps above sign-off's, at the clk_cfg divider's scan output into a transmit
+# buffer entry, so this stage keeps twice the margin of the trees' repair.
+set ::env(ECO_HOLD_MARGIN) 0.1
