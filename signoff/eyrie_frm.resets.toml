@@ -25,8 +25,14 @@ reason = "the reset inputs assert at any time and release through the reset sync
 
 [[crossing]]
 scheme = "reset"
-from = ["u_clkrst.rx_lost_q", "u_clkrst.u_monitor_tx.active_q", "u_clkrst.u_monitor_tx.quiet_pulse_q",
-        "u_clkrst.u_monitor_rx.quiet_pulse_q", "u_clkrst.u_tx_reset.chain_q",
+from = ["u_clkrst.rx_lost_q", "u_clkrst.u_monitor_tx.active_q", "u_clkrst.u_tx_reset.chain_q",
         "u_clkrst.u_rx_reset.chain_q", "u_rx.u_rx_buffer.sys_ready_q"]
 modes = ["func"]
-reason = "a loss, which clears a modem domain at once only while its clock is still stopped, the monitors' quiet pulses, which clear the flops that record a modem clock edge since, and the modem resets and the receive buffer's unit reset seen in another domain"
+reason = "a loss, which clears a modem domain at once only while its clock is still stopped, and the modem resets and the receive buffer's unit reset seen in another domain"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clkrst.u_monitor_tx.quiet_pulse_q", "u_clkrst.u_monitor_rx.quiet_pulse_q"]
+to = ["u_clkrst.u_tx_ticked.chain_q", "u_clkrst.u_rx_ticked.chain_q"]
+modes = ["func"]
+reason = "the monitor's quiet pulse clears a single flop on the modem clock, which the next edge sets, so that a loss declared after the clock returned clears through its synchronizer and not at once. A second stage would let a loss declared one edge after the return clear between edges, so the reset scheme's two stages do not fit. The flop only gates the direct clear of a declared loss, and its release meets a clock edge only when the clock returns eight quiet cycles into a gap, before any loss is declared, or while the loss synchronizer already holds the domain's reset. loss_gap_tb covers it"

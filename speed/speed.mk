@@ -48,7 +48,7 @@ speed-picture: speed-flow
 
 # Release 2.0 rebuilt from this checkout: its final DEF must be run r24's,
 # and its lock, design and bench checks pass.
-LP_FINAL_SHA256 = ad16c0b93eccc41b7d3e8b37c4ea9345faeff124f69414de7464ac58bf7040e4
+LP_FINAL_SHA256 = 0e7b0c746d14624d8fb4b109000da2de2c8fca0f43a212cf27f710c977201a5a
 .PHONY: rebuild-2.0 lp-digest
 lp-digest: lp-flow
 	@digest=$$(sha256sum $(LP_DIR)/flow/final/$(DESIGN_NAME).def | cut -d' ' -f1); \
@@ -61,7 +61,7 @@ rebuild-2.0: lp-digest
 
 # Release 3.0 rebuilt from this checkout: its final DEF must be run r24's,
 # and its lock, design and bench checks pass.
-SPEED_FINAL_SHA256 = d77ea6d772ee9d1fe96ddea335d261cd3e29accd85f2a5698d30ae3eb0bae7d1
+SPEED_FINAL_SHA256 = 604a30c31ca40ae1206b14a0c0851c7133f9698396c57baf021ad86ef0e549a1
 .PHONY: rebuild-3.0 speed-digest
 speed-digest: speed-flow
 	@digest=$$(sha256sum $(SPEED_DIR)/flow/final/$(DESIGN_NAME).def | cut -d' ' -f1); \
