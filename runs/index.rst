@@ -142,4 +142,22 @@ r24    8f0da73   second pass     +0.78     0.00      +0.080    none       0     
                  figures), in
                  r23's build
                  folder
+r25    9f0cd65   third pass of   +0.91     0.00      +0.069    none       0      315,152      r25_loss_gap.rst
+       to        the mend:                           (func,                         (cells,
+       3b41eb1   releases 2.0,                       ff)                            3.0)
+                 2.1 and 3.0 to
+                 GDS, whole
+                 sign-off of
+                 each (3.0's
+                 figures), in
+                 r24's build
+                 folder
+r26    4327fbc   release 2.1's   +0.62     0.00      +0.132    none       0      326,796      r26_release_2_1_rtl.rst
+                 egress FIFO                         (func,                         (cells,
+                 entries as                          ff)                            2.1)
+                 registers: 2.1
+                 to GDS and
+                 whole sign-off
+                 from an empty
+                 build folder
 =====  ========  ==============  ========  ========  ========  =========  =====  ===========  =================================

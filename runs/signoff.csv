@@ -15,50 +15,50 @@ eyrie_frm,synth_cells,19066
 eyrie_frm,timed_endpoints,38092
 eyrie_frm,wire_length_um,1.92136e+06
 eyrie_frm_91,bench_carrier_mbps,1200
-eyrie_frm_91,bench_stop_restart_cycles,47434
-eyrie_frm_91,cell_area_um2,303829
+eyrie_frm_91,bench_stop_restart_cycles,47997
+eyrie_frm_91,cell_area_um2,315152
 eyrie_frm_91,core_area_um2,5.78054e+06
 eyrie_frm_91,die_area_um2,5.88938e+06
-eyrie_frm_91,excepted_endpoints,12700
+eyrie_frm_91,excepted_endpoints,12732
 eyrie_frm_91,exceptions,25
-eyrie_frm_91,hold_slack_ns,0.079894
+eyrie_frm_91,hold_slack_ns,0.069334
 eyrie_frm_91,max_delays_ns,11
 eyrie_frm_91,period_ns,11
-eyrie_frm_91,power_mw,65.9092
-eyrie_frm_91,setup_slack_ns,0.778763
-eyrie_frm_91,synth_cells,17871
-eyrie_frm_91,timed_endpoints,37211
-eyrie_frm_91,wire_length_um,1.90406e+06
+eyrie_frm_91,power_mw,66.7492
+eyrie_frm_91,setup_slack_ns,0.904924
+eyrie_frm_91,synth_cells,17918
+eyrie_frm_91,timed_endpoints,37252
+eyrie_frm_91,wire_length_um,2.01706e+06
 eyrie_frm_lp,bench_carrier_mbps,1200
-eyrie_frm_lp,bench_stop_restart_cycles,44032
-eyrie_frm_lp,cell_area_um2,310517
+eyrie_frm_lp,bench_stop_restart_cycles,43328
+eyrie_frm_lp,cell_area_um2,313323
 eyrie_frm_lp,core_area_um2,5.78054e+06
 eyrie_frm_lp,die_area_um2,5.88938e+06
-eyrie_frm_lp,excepted_endpoints,12700
+eyrie_frm_lp,excepted_endpoints,12724
 eyrie_frm_lp,exceptions,25
-eyrie_frm_lp,hold_slack_ns,0.054877
+eyrie_frm_lp,hold_slack_ns,0.051816
 eyrie_frm_lp,max_delays_ns,12
 eyrie_frm_lp,period_ns,12
-eyrie_frm_lp,power_mw,64.3012
-eyrie_frm_lp,setup_slack_ns,0.386832
-eyrie_frm_lp,synth_cells,18541
-eyrie_frm_lp,timed_endpoints,37211
-eyrie_frm_lp,wire_length_um,1.93743e+06
+eyrie_frm_lp,power_mw,64.2342
+eyrie_frm_lp,setup_slack_ns,0.538038
+eyrie_frm_lp,synth_cells,18465
+eyrie_frm_lp,timed_endpoints,37248
+eyrie_frm_lp,wire_length_um,1.91997e+06
 eyrie_frm_lp2,bench_carrier_mbps,1200
-eyrie_frm_lp2,bench_stop_restart_cycles,44032
-eyrie_frm_lp2,cell_area_um2,320719
+eyrie_frm_lp2,bench_stop_restart_cycles,43328
+eyrie_frm_lp2,cell_area_um2,326796
 eyrie_frm_lp2,core_area_um2,5.78054e+06
 eyrie_frm_lp2,die_area_um2,5.88938e+06
-eyrie_frm_lp2,excepted_endpoints,14586
+eyrie_frm_lp2,excepted_endpoints,14638
 eyrie_frm_lp2,exceptions,25
-eyrie_frm_lp2,hold_slack_ns,0.07995
+eyrie_frm_lp2,hold_slack_ns,0.131941
 eyrie_frm_lp2,max_delays_ns,12
 eyrie_frm_lp2,period_ns,12
-eyrie_frm_lp2,power_mw,58.4585
-eyrie_frm_lp2,setup_slack_ns,0.410252
-eyrie_frm_lp2,synth_cells,18479
-eyrie_frm_lp2,timed_endpoints,40989
-eyrie_frm_lp2,wire_length_um,1.94873e+06
+eyrie_frm_lp2,power_mw,57.566
+eyrie_frm_lp2,setup_slack_ns,0.621719
+eyrie_frm_lp2,synth_cells,18695
+eyrie_frm_lp2,timed_endpoints,41073
+eyrie_frm_lp2,wire_length_um,1.95817e+06
 eyrie_frm_rx_overflow,bench_carrier_mbps,1200
 eyrie_frm_rx_overflow,bench_stop_restart_cycles,43150
 eyrie_frm_rx_overflow,cell_area_um2,309511
