@@ -12,7 +12,7 @@ grade (clk_sys at 11.0 ns).
 
 ![Routed layout](doc/images/eyrie_frm_routed.png)
 
-The picture shows release 3.0's layout of run r24 (`make speed-picture`): the
+The picture shows release 3.0's layout of run r25 (`make speed-picture`): the
 packet buffer on the west of rows A and B, the transmit pair in row A and the
 receive pair in row B on the east, the logic in the bands between them, and
 the clock roots with the clk_cfg registers in the north band under the
@@ -24,8 +24,9 @@ west edge and at its north-east corner (south-east for the flipped bank 1).
 ## Reset paths
 
 Releases 2.0, 2.1 and 3.0 carry a mend of the reset paths of the frozen RTL
-(doc/design_review.rst, RP-1 to RP-8), and each has a layout with it (run
-r24, runs/r24_reset_paths.rst):
+(doc/design_review.rst, RP-1 to RP-9), and each has a layout with it
+(releases 2.0 and 3.0 from run r25, runs/r25_loss_gap.rst; release 2.1 from
+run r26, runs/r26_release_2_1_rtl.rst):
 
 - A clk_sys reset while clk_tx is held by a stop or a loss does not stall
   s_axis. It takes and discards whole frames within a few cycles of the
@@ -45,6 +46,12 @@ r24, runs/r24_reset_paths.rst):
 - The receive drain no longer waits for delineation, which could not change
   any port (RP-8). The planted fault of that wait is gone from these
   releases.
+- A clock loss clears its modem domain at once only while the clock is
+  still stopped (RP-9). A gap of about 17 to 20 clk_sys cycles can end
+  before the monitor declares the loss, and the loss then clears just after
+  the second or third edge after the declaration. A flop on each modem
+  clock, cleared by the monitor's quiet pulse eight cycles into a gap,
+  records whether an edge came since.
 
 The change is resets/rtl.patch on release 2.0's sources, ahead of
 lp2/rtl.patch and speed/rtl.patch. `make resets-checks` (in CI and in each
@@ -54,6 +61,9 @@ sources without the patch (6 of 7, 9, 9 and 5 of 240, and 23 of 25 cases).
 cfg_reset_tb fails 8 of 8 cases on a control port that takes the sampled
 reset (tests/cases/resets_cfg_port_damage.sed). rx_loss_hold_tb, which
 sign-off also runs as an extra bench, fails without the loss reset's hold.
+loss_gap_tb runs 205 modem clock gaps around the loss timeout on each
+release and fails on 66 to 69 of them without the RP-9 flop (run r24's
+sources, and tests/cases/resets_loss_gap_damage.sed).
 power_up_tb holds every reset low from power-up and fails on release 2.1's
 counters when their gates stay shut in that reset
 (tests/cases/power_up_counter_damage.sed); release 2.1 runs it as an extra
@@ -68,56 +78,74 @@ its gate copies and gives its clk_sys root mux a mux2_8 once the trees are
 built. Releases 2.0 and 2.1 give each tie load its own tie cell
 ahead of repair_design, and release 3.0 places its tie cells after it.
 
-Sign-off of run r24, each release's whole run with `--record` on its final
-layout, built by the layout scripts of commit e8196de (power at tt_025C_1v80 on the workload and slack on
-the sign-off extraction are estimates on the typical-only SRAM model; clocks
-at ss from `make check-clocks`):
+Sign-off of the layouts at this commit, each release's whole run with
+`--record` on its final layout, one at a time, and then its own checks, all
+in run r26's build folder, which the three flows filled from empty at commit
+4327fbc (releases 2.0 and 3.0 gave run r25's DEFs again). Power at
+tt_025C_1v80 on the workload and slack on the sign-off extraction are
+estimates on the typical-only SRAM model; clocks at ss from `make
+check-clocks`:
 
 | figure | release 2.0 | release 2.1 | release 3.0 |
 |---|---|---|---|
-| final DEF | ad16c0b9 | f73d2cce | d77ea6d7 |
-| sign-off verdict | SIGNOFF OPEN, 29 passed; goals open on the pending power row | SIGNOFF FAIL, 28 passed; rtl and goals failed, as before the mend | SIGNOFF PASS, 31 passed |
-| own checks | all pass | all pass but check-clocks (clk_sys insertion, pending) | all pass |
-| power | 64.30 mW (goal 50.0) | 58.46 mW (goal 55.0) | 65.91 mW (goal 66.8) |
-| setup, hold (func) | +0.387, +0.055 ns (shift hold +0.092) | +0.410, +0.080 ns (shift hold +0.093) | +0.779, +0.080 ns (shift hold +0.082) |
-| clk_sys insertion, skew | 3.068, 0.329 ns | 3.557, 0.582 ns | 3.101, 0.347 ns |
-| clock slew at tt | 120 ps | 118 ps | 135 ps |
-| mutants | 29 of 30 (96.7%), 20 of 20 in control | 26 of 30 (86.7%), 18 of 20 in control | 28 of 30 (93.3%), 20 of 20 in control |
+| layout | run r25 | run r26 | run r25 |
+| final DEF | 0e7b0c74 | 1cc5fdba | 604a30c3 |
+| sign-off verdict | SIGNOFF FAIL, 28 passed; clocks failed on the scan_clk port skew in shift, goals open on the pending power row; with the skew in signoff/pending, a run of clocks, bench, placement, power and goals reads both OPEN | SIGNOFF FAIL, 29 passed; goals failed on power; with that miss in signoff/pending, a run of bench, placement, power and goals reads goals OPEN | SIGNOFF PASS, 31 passed |
+| own checks | all pass but check-handoff (cfg_arvalid's hold 39 ps pessimistic at ss in func, 20 ps allowed; pending) | all pass | all pass |
+| power | 64.23 mW (goal 50.0) | 57.57 mW (goal 55.0) | 66.75 mW (goal 66.8) |
+| setup, hold (func) | +0.538, +0.052 ns (shift hold +0.094) | +0.622, +0.132 ns (shift hold +0.132) | +0.905, +0.069 ns (shift hold +0.101) |
+| scan_clk port skew (shift, ss) | 1.278 ns of 1.2 | 0.636 ns of 1.2 | 1.083 ns of 1.2 |
+| clk_sys insertion, skew | 3.150, 0.399 ns | 3.442, 0.414 ns | 3.121, 0.354 ns |
+| clock slew at tt | 131 ps | 132 ps | 129 ps |
+| mutants | 28 of 30 (93.3%), 20 of 20 in control | 28 of 30 (93.3%), 20 of 20 in control | 29 of 30 (96.7%), 20 of 20 in control |
 | planted faults | 13 of 13 | 15 of 15 | 13 of 13 |
-| stop-restart in sign-off's bench | 44,032 cycles | 44,032 cycles | 47,434 cycles |
-| synthesized, placed cells | 18,541, 26,951 | 18,479, 26,947 | 17,871, 25,714 |
-| cell area, utilization | 310,517 um2, 45.7% | 320,719 um2, 45.9% | 303,829 um2, 45.6% |
-| IR drop, 4 mW a SRAM | 0.13% | 0.11% | 0.14% |
+| rtl | 6 of 6 | 7 of 7 (8 compare points on random cycles) | 7 of 7 (26 compare points on random cycles) |
+| stop-restart in sign-off's bench | 43,328 cycles | 43,328 cycles | 47,997 cycles |
+| synthesized, placed cells | 18,465, 26,779 | 18,695, 27,612 | 17,918, 26,485 |
+| cell area, utilization | 313,323 um2, 45.7% | 326,796 um2, 46.0% | 315,152 um2, 45.8% |
+| IR drop, 4 mW a SRAM | 0.13% | 0.12% | 0.13% |
 
-What is open after r24:
+What is open:
 
-- Release 2.1's clk_sys insertion is 3.557 ns at ss against 3.5 ns (`make
-  check-clocks`), on the falling edge at a lockup latch behind a transmit
-  buffer gate copy. The tree builder's top runs from the north root to the
-  die's centre and back, and the root mux's falling edge is 0.14 to 0.25 ns
-  later than its rising one. Four attempts missed (runs/r24_reset_paths.rst),
-  and the miss stands in signoff/pending. Release 2.1 had 3.043 ns in r23.
-- Release 2.1's sign-off still fails rtl (the RTL reader meets $mem_v2 in
-  count_q and fifo_data_q) and its power goal, as before the mend.
+- Release 2.1's power goal: 57.57 mW against 55.0 mW (signoff/pending; what
+  limits it is in runs r22 and r26). Release 2.0's power goal stays pending
+  at 64.23 mW against 50.0 mW.
+- Release 2.0's scan_clk port skew in mode shift, 1.278 ns against 1.2 ns at
+  ss (signoff/pending): the clk_cfg registers take scan_clk early on run
+  r25's layout. No layout change has been tried.
+- Release 3.0's power is within 0.05 mW of its goal of 66.8 mW.
+- Release 2.1's clk_sys insertion is 3.442 ns against 3.5 ns. It follows the
+  tree builder's depth, which follows the placement: 3.266, 3.043, 3.557,
+  3.031 and 3.442 ns in runs r22 to r26 with the same tree steps.
 - One clear that cuts two frames has no failing test: the ports do not show
   whether the confirming header of the first was checked, so
   `rx_reset_loss_tb` accepts one or two counts there.
+- Two effects of the RP-9 flop are left as they are (doc/design_review.rst,
+  RP-9): after a loss cleared a modem domain while its clock was stopped,
+  the clear of that domain's reset synchronizer is released for one clock
+  cycle after the return, with the domain reset held low; and a modem clock
+  edge within a flop's setup window of the clk_sys edge that declares the
+  loss can leave a runt on the direct clear. Sign-off prints the quiet
+  pulses' crossing, listed as scheme other, as not verified; loss_gap_tb is
+  the check of it.
 - The power-up bench catches its damage only from starts that leave the
   counters' reset flop low, about one random start in four. Sign-off's
-  mutants check of release 2.1 caught the counter gate's mutant from the four
-  starts that its extra bench names, and another build of the RTL may move
-  the starts that catch it. About one random start in five also fails on the
-  RTL's own Gray pointer assertions before the reset acts; the four starts
-  pass.
-- Each whole sign-off of r24 ran on its release's final layout in the build
-  folder of this run, not from an empty one. The CI command passed on a clean
-  clone of commit 5f85212 in 9 min 16 s.
+  mutants check of release 2.1 caught the counter gate's mutant in r26 from
+  one of the four starts that its extra bench names, and another build of
+  the RTL may move the starts that catch it. About one random start in five
+  also fails on the RTL's own Gray pointer assertions before the reset acts;
+  the four starts pass.
+- Release 2.0's hand-off model of cfg_arvalid is 39 ps pessimistic in hold
+  at ss in mode func (`make check-handoff`, 20 ps allowed; pending as one of
+  the project's own figures). Release 2.0's views are not handed off.
 
-The layouts before this one rebuild at earlier commits: run r23's (final
-DEFs afa993a7, 0d61c600 and c8c6a3e1) at commit 657b51a, release 2.0's of
-run r16 (7c61e385) and release 3.0's of run r19 (87230aaa) at commit
-bc4002d, each with `make rebuild-2.0` and `make rebuild-3.0`. At this commit
-those targets check run r24's digests. The re-timing runs r17 and r21 (`make
+The layouts before these rebuild at earlier commits: release 2.1's of run
+r25 (final DEF 96b8894e) at commit 3b41eb1, run r24's (ad16c0b9, f73d2cce
+and d77ea6d7) at commit 621c5f3, run r23's (afa993a7, 0d61c600 and
+c8c6a3e1) at commit 657b51a, release 2.0's of run r16 (7c61e385) and
+release 3.0's of run r19 (87230aaa) at commit bc4002d, releases 2.0 and 3.0
+each with `make rebuild-2.0` and `make rebuild-3.0`. At this commit those
+targets check run r25's digests. The re-timing runs r17 and r21 (`make
 retime-2.0`, `make retime-banks`) read release 2.0's layout and were made on
 r16's, at their own commits.
 
@@ -128,10 +156,11 @@ SRAM gates and clk_sys at 12.0 ns, with the datapath's banks and the
 statistics counters clocked only when they change (lp2/rtl.patch on release
 2.0's sources), in a new layout at release 1.2's outline. Its configuration is
 signoff/eyrie_frm_lp2.toml with the goal power_mw at most 55.0. It is not
-signed off yet: its best layout before the reset-path mend (flow 5 of run
-r22, commit 4d4934e) took 57.76 mW, and no release run was made. Run r24
-laid it out again with the mend (see Reset paths); the figures below are
-r22's.
+signed off: its layout of run r26 (final DEF 1cc5fdba) passes every check
+but goals, where it takes 57.57 mW against 55.0 mW, a miss that
+signoff/pending lists, and no release run was made. The table below compares
+run r22's fifth layout, before the reset-path mend, with release 2.0; the
+current figures are in Reset paths.
 
 What changed, and why. Release 2.0 spent 12.56 mW in registers, almost all in
 3,519 flops clocked in every cycle while the datapath moves a word in about
@@ -157,37 +186,32 @@ setup when repaired apart.
 | clock slew at tt | within 150 ps (sign-off) | 139 ps (flow 4b) |
 | utilization | not compared | 45.88% |
 
-Run r24 (with the reset-path mend) gave 58.46 mW, setup +0.410 ns, hold +0.080 ns and clk_sys
-at 3.557 ns, over the 3.5 ns limit (pending); its sign-off fails rtl and
-goals (see Reset paths). Open for release 2.1: the power goal (57.76
-against 55.0 mW in r22; what limits it is in run r22); sign-off's rtl check, which cannot read the RTL because each
-entry of count_q and of the egress fifo_data_q is written by a process of its
-own behind its gate (a whole sign-off of flow 4b passed 27 checks and failed
-rtl, goals and record); the hand-off views' check in a parent and the
-release run. Known and listed:
+Run r26 (with the reset-path mend, see Reset paths) gave 57.57 mW, setup
++0.622 ns, hold +0.132 ns and clk_sys at 3.442 ns (within 3.5 ns), and its
+own checks, the hand-off views' check in a parent among them, all passed.
+Open for release 2.1: the power goal (57.57 against 55.0 mW, pending; what
+limits it is in runs r22 and r26) and the release run. Known and listed:
 
-- Sign-off's mutants catch 26 of 30 and 18 of 20 in control in r24, with
+- Sign-off's mutants catch 28 of 30 and 20 of 20 in control in r26, with
   the loss-hold bench and the power-up bench as extra benches. The survivors
-  are the inner holds behind gates opened by the same term in the egress
-  (`out_first_q`) and the ingress (`ready_q`), whose mutated units were
-  proved equal to the unmutated ones; `pending_pli_q` loading in reset, seen
-  only on `out_start_pli` while `out_start` is low; the Gray copy's
-  `put_gray_q` and the packet buffer's `read_bank_q`; and the transmit
-  buffer's `release_now` ignoring the transmit reset, which moves a restart
-  by one clk_sys cycle where the interface fixes no latency.
+  are the transmit buffer's `release_now` stuck at 0 in the Gray copy's
+  `put_gray_q`, and the egress's `read_enable_q` stuck at 1 in the packet
+  buffer's `read_bank_q`. Each draw follows the RTL, and r24's draw left
+  other survivors (runs/r24_reset_paths.rst).
+- Sign-off's rtl check leaves 8 of 17,576 compare points (bits of
+  delineation's `b_skip_q` and the descrambler's `s1_rank_q`) to 20,000
+  random cycles rather than a proof.
 - The proofs of delineation, the descrambler and the egress with the packet
   buffer against release 2.0 ended undecided; the pair benches of
   `make lp2-checks` cover them on random input instead.
 - The two-state run with every reset low from power-up catches a missing
   reset term on one start of eight (random:4), which its failure test pins.
 - Review cases RC-45, RC-49 and RC-52 are covered by no more than one bench
-  run or by the own checks named in doc/design_review.rst. Release 2.0 and 3.0 rebuild
-to their digests with the flow of commit a9ee53e (`make rebuild-2.0`,
-`make rebuild-3.0`, run in a clean clone).
+  run or by the own checks named in doc/design_review.rst.
 
 ## Release 3.0
 
-Run r24 replaced release 3.0's layout with one that carries the reset-path
+Run r25 replaced release 3.0's layout with one that carries the reset-path
 mend (see Reset paths, and the Targets table for its figures). The rest of
 this section gives run r19's release as it was made.
 
@@ -200,7 +224,7 @@ release run is r19, `make signoff` from an empty build folder on commit
 checks passed and the lock, the goals (power 66.01 mW against 66.8 mW) and
 the record (17 figures) applying. make ended with exit 2 on one own check,
 check-handoff: the hand-off model of cfg_awvalid is 65 ps pessimistic at ss
-against the check's 20 ps (run r20 traced it; run r24's layout passes the
+against the check's 20 ps (run r20 traced it; run r25's layout passes the
 check). Every other own check and
 every failure test passed in r19. The figures below are r19's unless a row
 names another run.
@@ -275,8 +299,9 @@ typical-only SRAM model):
 Building the releases. `make speed-flow` builds release 3.0 through the GDS
 and `make signoff-3.0` signs it off. `make rebuild-3.0` and `make
 rebuild-2.0` rebuild releases 3.0 and 2.0 from this checkout, check their
-final DEFs against run r24's digests (d77ea6d7 and ad16c0b9) and run their
-lock, design and bench checks; at commit 657b51a the same targets check run
+final DEFs against run r25's digests (604a30c3 and 0e7b0c74) and run their
+lock, design and bench checks; at commit 621c5f3 the same targets check run
+r24's layouts (d77ea6d7 and ad16c0b9), at commit 657b51a run
 r23's layouts (c8c6a3e1 and afa993a7), and at commit bc4002d run r19's and
 r16's (87230aaa and 7c61e385). `make signoff-2.0` is
 release 2.0's whole sign-off. `make rebuild-1.2` rebuilds releases 1.0, 1.1
@@ -288,7 +313,7 @@ and bench checks; it was not run again after r24.
 
 ## Release 2.0
 
-Run r24 replaced release 2.0's layout with one that carries the reset-path
+Run r25 replaced release 2.0's layout with one that carries the reset-path
 mend, release 3.0's clk_sys trunk and its clock buffers for small gated
 banks (see Reset paths). The rest of this section gives run r16's release as
 it was made.
@@ -455,39 +480,40 @@ rebuild to r09's digests; the rest of r09 was not run again.
 
 ## Targets and results
 
-Release 3.0, run r24 (its layout with the reset-path mend, final DEF
-d77ea6d7) unless a row names another run; its limits are the 91 MHz grade's.
+Release 3.0, its layout of run r25 (with the reset-path mend, final DEF
+604a30c3), signed off again and its own checks run in run r26's build
+folder, unless a row names another run; its limits are the 91 MHz grade's.
 
 | target | specification | measured (release 3.0) | run | status |
 |---|---|---|---|---|
-| setup slack, every mode and corner, extracted, 5% OCV | 0 ns or more at clk_sys 11.0 ns | +0.779 ns (func, ss_100C_1v60); shift +11.717 ns | r24 | met |
-| hold slack, every mode and corner | 0 ns or more | +0.080 ns (func, ff_n40C_1v95); shift +0.082 ns | r24 | met |
-| recovery and removal on every asynchronous reset pin | met at both corners | met in every mode and corner (sign-off slack) | r24 | met |
-| clock skew in each functional domain, SRAM pins included | 0.6 ns | clk_sys 0.347, clk_cfg 0.092, clk_tx 0.194, clk_rx 0.053 ns at ss, on the sign-off extraction | r24, check-clocks | met |
-| insertion delay | 3.5 ns (the grade's plan aims at 3.2 ns for clk_sys); clk_cfg 4.0 ns from the clk_sys pin | clk_sys 3.101 ns, clk_cfg 3.383, clk_tx 1.957, clk_rx 2.277 ns at ss, on the sign-off extraction | r24, check-clocks | met |
-| clock slew | 150 ps at the typical corner; 0.75 ns in the constraints | 135 ps | r24, clocks | met |
-| port skew at port registers | sign-off's limits | clk_sys 0.15 ns of 0.5 in func; scan_clk 1.13 ns of 1.2 in shift | r24, clocks | met |
-| outline | 46% in a 2:1 rectangle, long side north; die 5.83 to 5.95 mm2 | die 5.889 mm2, 45.6%; pins, rows and SRAM places as in release 1.2 | r24, goals | met |
-| signals on met1 to met4, power on met4 and met5 | no other layer | as specified | r24, routing | met |
-| static IR drop | 3% per rail, 4 mW per SRAM | 0.14% (2.43 mV); at the SRAMs' measured power 0.12% on VDD and VSS (`make ir-measured`) | r24 | met |
-| DRC, LVS, antennas, routing | clean | 0 DRC errors, LVS clean, 0 antenna nets, 0 router violations | r24 | met |
-| equivalence of the final netlist | proved | sign-off's equiv and rtl pass; `make equiv-final` proves the final netlist equal to release 3.0's RTL, exit 0 | r24 | met |
-| crossings | every crossing listed with its scheme | 17 of 17; the soft and loss resets into the modem clocks and rst_cfg_n into clk_sys meet synchronizers | r24 | met |
-| function against release 2.0 | the same at the ports | the locked bench passes unchanged at `+period_ns=11`; `make speed-equiv-releases` proves the three changed units equal to release 2.0's (exit 0) | r24 | met by unit |
-| bench runs at 11 ns | all pass | 18 of 18 on RTL; gatesim on the synthesized and final netlists (24 of 24); `rx_overflow_loss` passes on its seed; the reset-path benches pass | r24 | met |
-| the bench's clk_sys-cycle bounds at 11 ns | under each bound | stop-restart 46,211 to 47,561 of 50,000 (within 5%), restart 2,986 of 4,000, s_axis stall 268 of 1,500 | r24, speed-margins | met |
-| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | r24 | met |
-| mutants | 85%, 70% in control | 28 of 30 (93.3%), 20 of 20 in control, with the loss-hold bench as an extra bench | r24 | met |
-| planted faults | each caught | 13 of 13 | r24 | met |
-| SRAM clock gates | each macro pin clocked exactly in its selected cycles | 16 gates, each driving its pin alone within 20 um; `make lp-gate-check` on release 3.0's frm_sram | r24 | met |
-| carrier throughput | at least 1,200 Mb/s | 1,200 Mb/s (workload run at 11 ns) | r24 | met |
-| scan | eight chains, shift through every chain | 8 chains of 704 to 705 flops; every chain shifts on the final netlist | r24, scan-shift | met |
-| control outputs after reset, four states | none unknown | none, on RTL and the final netlist (the run's own clk_sys of 12 ns) | r24, reset-x | met |
-| stop-restart run | under 50,000 clk_sys cycles; passes on RTL and the final netlist | ten seeds on release 3.0's RTL at 11 ns in 46,211 to 47,561 cycles; seed 2 passes on the final netlist; 47,434 in sign-off's bench | r24, stop-restart | met |
-| hand-off views | views that a parent can read, modes func and shift | within 18 ps of the block's port slack in a parent at every corner in both modes (20 ps allowed) | r24, check-handoff | met |
-| size | ceiling 72,000 cells | 17,871 synthesized, 25,714 placed, 303,829 um2 of cells | r24 | met |
-| power (workload run at 11 ns, typical corner) | release 3.0's goal: at most 66.8 mW | 65.91 mW, 38.07 mW of it the SRAMs (32.00 added by sign-off), 10.40 the clock trees (estimate) | r24 | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS eyrie_frm_91, 31 checks passed, lock, goals and rebuilt views applying (a run with `--record`, so the record check writes the rows) | r24 | met |
+| setup slack, every mode and corner, extracted, 5% OCV | 0 ns or more at clk_sys 11.0 ns | +0.905 ns (func, ss_100C_1v60); shift +10.521 ns | r26 | met |
+| hold slack, every mode and corner | 0 ns or more | +0.069 ns (func, ff_n40C_1v95); shift +0.101 ns | r26 | met |
+| recovery and removal on every asynchronous reset pin | met at both corners | met in every mode and corner (sign-off slack) | r26 | met |
+| clock skew in each functional domain, SRAM pins included | 0.6 ns | clk_sys 0.354, clk_cfg 0.117, clk_tx 0.202, clk_rx 0.141 ns at ss, on the sign-off extraction | r26, check-clocks | met |
+| insertion delay | 3.5 ns (the grade's plan aims at 3.2 ns for clk_sys); clk_cfg 4.0 ns from the clk_sys pin | clk_sys 3.121 ns, clk_cfg 3.764, clk_tx 1.943, clk_rx 2.181 ns at ss, on the sign-off extraction | r26, check-clocks | met |
+| clock slew | 150 ps at the typical corner; 0.75 ns in the constraints | 129 ps | r26, clocks | met |
+| port skew at port registers | sign-off's limits | clk_sys 0.19 ns of 0.5 in func; scan_clk 1.08 ns of 1.2 in shift | r26, clocks | met |
+| outline | 46% in a 2:1 rectangle, long side north; die 5.83 to 5.95 mm2 | die 5.889 mm2, 45.8%; pins, rows and SRAM places as in release 1.2 | r26, goals | met |
+| signals on met1 to met4, power on met4 and met5 | no other layer | as specified | r26, routing | met |
+| static IR drop | 3% per rail, 4 mW per SRAM | 0.13% (2.33 mV); at the SRAMs' measured power 0.12% on VDD and VSS (`make ir-measured`) | r26 | met |
+| DRC, LVS, antennas, routing | clean | 0 DRC errors, LVS clean, 0 antenna nets, 0 router violations | r26 | met |
+| equivalence of the final netlist | proved | sign-off's equiv and rtl pass; `make equiv-final` proves the final netlist equal to release 3.0's RTL, exit 0 | r26 | met |
+| crossings | every crossing listed with its scheme | 18 of 18; the soft and loss resets into the modem clocks and rst_cfg_n into clk_sys meet synchronizers, and the quiet pulses' crossing, listed as scheme other, is printed as not verified | r26 | met |
+| function against release 2.0 | the same at the ports | the locked bench passes unchanged at `+period_ns=11`; `make speed-equiv-releases` proves the three changed units equal to release 2.0's (exit 0) | r26 | met by unit |
+| bench runs at 11 ns | all pass | 18 of 18 on RTL; gatesim on the synthesized and final netlists (24 of 24); `rx_overflow_loss` passes on its seed; the reset-path benches pass | r26 | met |
+| the bench's clk_sys-cycle bounds at 11 ns | under each bound | stop-restart 44,733 to 48,342 of 50,000 (within 5%), restart 2,993 of 4,000, s_axis stall 270 of 1,500 | r26, speed-margins | met |
+| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | r26 | met |
+| mutants | 85%, 70% in control | 29 of 30 (96.7%), 20 of 20 in control, with the loss-hold bench as an extra bench | r26 | met |
+| planted faults | each caught | 13 of 13 | r26 | met |
+| SRAM clock gates | each macro pin clocked exactly in its selected cycles | 16 gates, each driving its pin alone within 20 um; `make lp-gate-check` on release 3.0's frm_sram | r26 | met |
+| carrier throughput | at least 1,200 Mb/s | 1,200 Mb/s (workload run at 11 ns) | r26 | met |
+| scan | eight chains, shift through every chain | 8 chains of 705 to 706 flops; every chain shifts on the final netlist | r26, scan-shift | met |
+| control outputs after reset, four states | none unknown | none, on RTL and the final netlist (the run's own clk_sys of 12 ns) | r26, reset-x | met |
+| stop-restart run | under 50,000 clk_sys cycles; passes on RTL and the final netlist | ten seeds on release 3.0's RTL at 11 ns in 44,733 to 48,342 cycles; seed 2 passes on the final netlist; 47,997 in sign-off's bench | r26, stop-restart | met |
+| hand-off views | views that a parent can read, modes func and shift | within 13 ps of the block's port slack in a parent at every corner in both modes (20 ps allowed) | r26, check-handoff | met |
+| size | ceiling 72,000 cells | 17,918 synthesized, 26,485 placed, 315,152 um2 of cells | r26 | met |
+| power (workload run at 11 ns, typical corner) | release 3.0's goal: at most 66.8 mW | 66.75 mW, 38.07 mW of it the SRAMs (32.00 added by sign-off), 10.95 the clock trees (estimate) | r26 | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS eyrie_frm_91, 31 checks passed, lock, goals and rebuilt views applying (a run with `--record`, so the record check writes the rows) | r26 | met |
 
 Slack, power and IR-drop figures rest on the typical-only SRAM model and are
 estimates.
@@ -497,7 +523,7 @@ estimates.
 Closed: the specification (doc/interface.rst, doc/plan.rst with release
 2.0's power section and release 3.0's grade section), the review table
 (doc/design_review.rst, with the release 3.0 plan's DR-20 to DR-24, the
-cases RC-34 to RC-43 and the reset-path faults RP-1 to RP-8) and the
+cases RC-34 to RC-43 and the reset-path faults RP-1 to RP-9) and the
 integration notes (doc/integration.rst); all RTL units, with the reset-path
 mend in releases 2.0, 2.1 and 3.0; the reference model and the top-level testbench, locked since commit
 036c72e; constraints for modes func and shift with a reason on every
@@ -508,7 +534,7 @@ trees with the clk_cfg divider at the clk_sys root and, in releases 2.0 and
 corners, routing on met1 to met4, an ECO stage and an antenna round on the
 routed layout, fill and the GDS merge); release 1.0's layout, the functional
 ECOs of releases 1.1 and 1.2 rebuilt from this checkout to their digests;
-releases 2.0, 2.1 and 3.0 laid out again with the mend (run r24); release
+releases 2.0, 2.1 and 3.0 laid out again with the mend (runs r25 and r26); release
 3.0's RTL patch, its layout, configuration and own checks; the hand-off views of release 3.0 in modes func and shift and
 their check in a parent design; the project's own checks (floorplan and
 scan, supply layers, scan shift, four-state reset, the model's self-test,
@@ -526,12 +552,15 @@ resets/rtl.patch for release 2.0, speed/rtl.patch for release 3.0 and
 lp2/rtl.patch for release 2.1 (each on release 2.0's sources), applied by
 make to a copy.
 
-Open: signoff/pending holds release 2.0's power goal (64.30 mW in run r24,
+Open: signoff/pending holds release 2.0's power goal (64.23 mW in run r25,
 63.14 mW in r16, against 50.0 mW after three attempts, run r13; what limits
-it is in the release 2.0 section) and release 2.1's clk_sys insertion
-(3.518 ns against 3.5 ns after four attempts, run r24). Release 2.1's
-sign-off fails as described in its section. These weaknesses are known and
-listed:
+it is in the release 2.0 section), release 2.0's scan_clk port skew in mode
+shift (1.278 ns against 1.2 ns on run r25's layout, not yet worked on),
+release 2.1's power goal (57.57 mW against 55.0 mW in run r26; what limits
+it is in runs r22 and r26), and, as one of the project's own figures,
+release 2.0's hand-off model of cfg_arvalid (39 ps against the 20 ps of
+`make check-handoff`), so neither release is signed off. These weaknesses
+are known and listed:
 
 - `make speed-rx-overflow-loss` (release 1.2's run `rx_overflow_loss` at 11
   ns) passes on its seed, 13, but its full-buffer cases assume the first lost
@@ -557,22 +586,24 @@ listed:
   change of scan_en while a clock is high (RC-27) and the order of the gated
   pin in the bench's second simulator (RC-32) were worked only in the
   review's scratch runs.
-- Sign-off's equivalence check of release 3.0 leaves 22 of 17,516 compare
-  points, bits of the reassembly's FCS register, to 20,000 random cycles
-  rather than a proof, since the FCS is now one wide parity tree a bit; `make
-  equiv-final` proves the final netlist equal to release 3.0's RTL (exit 0).
+- Sign-off's rtl check leaves 26 of 17,576 compare points of release 3.0,
+  bits of the reassembly's FCS register, and 8 of release 2.1 (delineation's
+  `b_skip_q` and the descrambler's `s1_rank_q`) to 20,000 random cycles
+  rather than a proof; `make equiv-final` proves each final netlist equal to
+  its release's RTL (exit 0).
 - The equivalence of release 2.0 with release 1.2 is proved unit by unit,
   for the four units that hold SRAMs, with a behavioural model of the macro
   that writes and reads at the rising edge; with the macros compared at their
   pins the releases differ only at the sixteen clock pins. The whole design
   with the model was undecided after 20 minutes (exit 2). Release 3.0 against
   2.0 is proved for the three units that it changes.
-- Mutants, run r24: 28 of 30 and 20 of 20 in control logic in release 3.0,
-  29 of 30 and 20 of 20 in release 2.0, each with the loss-hold bench as an
-  extra bench (sign-off counts extra benches except at `--release`, which no
-  make target uses). The survivors are the transmit buffer's release term
-  in the Gray copy (`release_now` stuck at 0) in both, and the packet
-  buffer's read enable in release 3.0, which release 2.0's check sets aside.
+- Mutants, run r26's sign-off runs: 29 of 30 and 20 of 20 in control logic
+  in release 3.0, 28 of 30 and 20 of 20 in release 2.0, each with the
+  loss-hold bench as an extra bench (sign-off counts extra benches except at
+  `--release`, which no make target uses). The survivors are the transmit
+  buffer's release term in the Gray copy (`release_now` stuck at 0) in both,
+  and the egress's read enable stuck at 1 in the packet buffer's
+  `read_bank_q` in release 2.0 (release 2.1 has the same two).
   tb/README.rst argues that no sequence at the ports within the
   specification shows the first, so no test answers it; the argument is not
   proved by a tool. The run `rx_overflow_loss` is not one of the sign-off bench's
