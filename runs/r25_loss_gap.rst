@@ -120,13 +120,18 @@ Lines from the reports (release 3.0)::
 Release 3.0's power rose from 65.91 mW in r24 to 66.75 mW against its goal
 of 66.8 mW, which leaves 0.05 mW. Its hand-off views were rebuilt from the
 final layout and copied to views/ ahead of the run. Release 3.0's own checks
-all passed on this build; release 2.0's ran in run r26's build folder.
+all passed on this build. Release 2.0's ran in run r26's build folder and
+all passed but ``make check-handoff``: its hand-off model reads
+cfg_arvalid's hold in mode func at slow 1.776 ns in a parent against 1.815
+ns in the block, 39 ps against the 20 ps allowed (pending as one of the
+project's own figures).
 
 What failed or went unchecked
 -----------------------------
 
-- Release 2.0's scan_clk port skew in mode shift, 1.278 ns against 1.2 ns
-  (pending).
+- Release 2.0's scan_clk port skew in mode shift, 1.278 ns against 1.2 ns,
+  and its hand-off model of cfg_arvalid, 39 ps against 20 ps (both
+  pending).
 - Release 2.1's rtl check and power goal (run r26 mends the first; the
   second is pending).
 - Release 3.0's power is within 0.05 mW of its goal of 66.8 mW.

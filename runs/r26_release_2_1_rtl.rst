@@ -98,6 +98,18 @@ tree across the die.
 What was run and what was not
 -----------------------------
 
-Release 2.1's own checks ran on this build after the sign-off (see the
-README's Reset paths section for their result). Releases 2.0 and 3.0 were
-not laid out again: their flows rebuilt r25's DEFs.
+Release 2.1's own checks ran on this build after the sign-off and all
+passed: clk_sys insertion 3.442 ns and skew 0.414 ns at ss (``make
+check-clocks``), the hand-off views within 11 ps of the block in a parent,
+``make equiv-final`` (eqcheck exit 0), ``make lp2-checks`` and the
+reset-path benches. Releases 2.0 and 3.0 were not laid out again: their
+flows rebuilt r25's DEFs. In this build folder, release 3.0's whole run
+ended SIGNOFF PASS eyrie_frm_91 with 31 passed and wrote the same rows as
+its r25 run, and its own checks all passed; release 2.0's ended SIGNOFF FAIL
+with 28 passed, on the scan_clk port skew in mode shift (runs/r25_loss_gap.rst).
+
+With the power row in signoff/pending, ``signoff run --only
+bench,placement,power,goals`` on this layout read::
+
+   OPEN  goals        4 of 5 items passed
+           fail power_mw: 57.566 (at most 55) [open: ...]
