@@ -10,8 +10,9 @@ lp-level: $(FINAL_DIR)/$(DESIGN_NAME).gds
 $(FLOW_DIR)/synth/$(DESIGN_NAME).v: $(call content,lp/settings.tcl $(FLOW_SETTINGS))
 $(FLOW_DIR)/7_dpl.odb: $(call content,lp/sram_gates.tcl lp/detail_place.tcl)
 
-# The clock tree step lays out the clk_sys trunk and evens out its taps.
-$(FLOW_DIR)/8_cts.odb: $(call content,speed/clock_trunk.tcl speed/clock_balance.tcl)
+# The clock tree step lays out the clk_sys trunk, puts a delay in front of the
+# other muxes' scan inputs and evens out the trunk's taps.
+$(FLOW_DIR)/8_cts.odb: $(call content,speed/clock_trunk.tcl lp/scan_delays.tcl speed/clock_balance.tcl)
 
 # The final netlist's equivalence test must fail on release 1.2's
 # synthesized netlist, whose macro pins take the clocks ungated. The ECOs'

@@ -36,6 +36,10 @@ set ::env(CLOCK_TRUNK_PITCH) 8
 set ::env(CLOCK_TRUNK_DROP) 240
 set ::env(CLOCK_TRUNK_FOOT) 15
 set ::env(CLOCK_TRUNK_OTHER_ROOTS) {u_clkrst/u_mux_tx/u_cell u_clkrst/u_mux_rx/u_cell u_clkrst/u_mux_cfg/u_cell}
+# scan_clk reaches the clk_cfg, clk_tx and clk_rx muxes through a delay each
+# (lp/scan_delays.tcl), which evens out the registers' arrivals in mode shift.
+set ::env(SCAN_DELAY_CELL) sky130_fd_sc_hd__clkdlybuf4s50_1
+set ::env(SCAN_DELAY_MUXES) {cfg tx rx}
 set ::env(POST_CTS_TCL) speed/clock_balance.tcl
 set ::env(CLOCK_BALANCE_STEP) 6
 set ::env(CLOCK_BALANCE_CELL) sky130_fd_sc_hd__clkbuf_2

@@ -109,40 +109,9 @@ foreach inst [$block getInsts] {
 }
 puts "gate copies: $copies clusters behind $gates gates, at most $limit registers within $::env(CLOCK_GATE_SPAN) um each"
 
-# scan_clk into the modem and clk_cfg trees
-# In mode shift the registers of clk_cfg, clk_tx and clk_rx take scan_clk
-# through their short trees, up to 1.6 ns ahead of the mean of all registers
-# at ss, where the limit is 1.2 ns (run r22). A delay cell in front of each
-# of their muxes' scan input moves them later in that mode alone.
-if {[info exists ::env(SCAN_DELAY_CELL)] && $::env(SCAN_DELAY_CELL) ne ""} {
-  set delay_master [[ord::get_db] findMaster $::env(SCAN_DELAY_CELL)]
-  if {$delay_master eq "NULL"} {
-    error "no cell $::env(SCAN_DELAY_CELL)"
-  }
-  foreach root $::env(SCAN_DELAY_MUXES) {
-    # the mux is dont_touch, so the cell goes in by hand and the mux is let
-    # go of while its input moves
-    set mux [$block findInst u_clkrst/u_mux_$root/u_cell]
-    if {$mux eq "NULL"} {
-      error "no clock mux u_clkrst/u_mux_$root/u_cell"
-    }
-    set scan_input [$mux findITerm A1]
-    set scan_net [$scan_input getNet]
-    set delay [odb::dbInst_create $block $delay_master scan_delay_$root]
-    set delay_net [odb::dbNet_create $block scan_delay_${root}_net]
-    $delay_net setSigType CLOCK
-    [$delay findITerm A] connect $scan_net
-    [$delay findITerm X] connect $delay_net
-    $mux setDoNotTouch 0
-    $scan_input disconnect
-    $scan_input connect $delay_net
-    $mux setDoNotTouch 1
-    $delay setLocation [[$mux getBBox] xMin] [[$mux getBBox] yMin]
-    $delay setPlacementStatus PLACED
-    $delay setDoNotTouch 1
-    puts "scan_clk reaches u_clkrst/u_mux_$root through scan_delay_$root ($::env(SCAN_DELAY_CELL))"
-  }
-}
+# scan_clk into the modem and clk_cfg trees, through a delay at each of
+# their root muxes (lp/scan_delays.tcl)
+source lp/scan_delays.tcl
 detailed_placement
 
 # trees on the clock roots alone

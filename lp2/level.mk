@@ -24,7 +24,7 @@ test-check-port-nets: $(FLOW_DIR)/final/$(DESIGN_NAME).odb $(PORT_NETS_DAMAGE)
 LEVEL_OWN_CHECKS += check-port-nets test-check-port-nets lp2-checks
 
 # The clock tree step copies the bank gates to their register clusters.
-$(FLOW_DIR)/8_cts.odb: $(call content,lp2/gate_copies.tcl lp2/clock_divider.tcl)
+$(FLOW_DIR)/8_cts.odb: $(call content,lp2/gate_copies.tcl lp/scan_delays.tcl lp2/clock_divider.tcl)
 
 # The repairs behind the tree and on the global routes keep both modes.
 $(FLOW_DIR)/9_cts_func.odb $(FLOW_DIR)/9_cts.odb $(FLOW_DIR)/10_grt.odb: $(call content,flow/scenes.tcl)

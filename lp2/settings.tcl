@@ -11,8 +11,6 @@ set ::env(PRE_DETAIL_PLACE_TCL) lp2/detail_place.tcl
 set ::env(PRE_CTS_TCL) lp2/gate_copies.tcl
 set ::env(CLOCK_GATE_LOADS) 10
 set ::env(CLOCK_GATE_SPAN) 40
-set ::env(SCAN_DELAY_CELL) sky130_fd_sc_hd__clkdlybuf4s50_1
-set ::env(SCAN_DELAY_MUXES) {cfg tx rx}
 set ::env(POST_CTS_TCL) lp2/clock_divider.tcl
 set ::env(CLOCK_DIVIDER_TAP) sky130_fd_sc_hd__clkbuf_4
 set ::env(CLOCK_ROOT_MUX_CELL) sky130_fd_sc_hd__mux2_8

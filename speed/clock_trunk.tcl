@@ -322,8 +322,12 @@ set scan_y [expr {max(min([$pin_box yMin], [$core yMax] - round(5 * $micron)), [
 tap_buffer clock_scan_trunk $scan_x $scan_y $scan_net $scan_loads
 set_dont_touch [get_cells clock_scan_trunk]
 
-# The other clocks keep the tree builder's trees. to the four root muxes keep the
-# tree builder's trees.
+# The modem and clk_cfg muxes take scan_clk through a delay of their own
+# (lp/scan_delays.tcl), which is legalized with the trunk at the end of the
+# tree step.
+source lp/scan_delays.tcl
+
+# The other clocks keep the tree builder's trees.
 foreach root $::env(CLOCK_TRUNK_OTHER_ROOTS) {
   set inst [$block findInst $root]
   if {$inst eq "NULL"} {
