@@ -2,7 +2,7 @@
 
 HANDOFF_DIR = $(FLOW_DIR)/handoff
 HANDOFF_CORNERS = slow typical fast
-HANDOFF_SCRIPTS = flow/handoff.tcl flow/settings.tcl constraints/eyrie_frm_views.sdc $(SDC_FILES)
+HANDOFF_SCRIPTS = flow/handoff.tcl flow/settings.tcl tools/timing_views.tcl constraints/eyrie_frm_views.sdc $(SDC_FILES)
 HANDOFF_VIEWS = $(DESIGN_NAME).gds $(DESIGN_NAME).lef $(DESIGN_NAME).v $(DESIGN_NAME)_power.v \
   $(DESIGN_NAME)_pins.csv $(DESIGN_NAME)_shift.sdc \
   $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN_NAME)_$(corner).lib $(DESIGN_NAME)_$(corner).spef $(DESIGN_NAME)_func_$(corner).sdc) \
@@ -69,7 +69,7 @@ $(HANDOFF_DIR)/manifest.txt: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(HAN
 # those of shift name the mode (check_handoff_block_shift_slow.log).
 HANDOFF_CHECK_DIR = $(FLOW_DIR)/handoff_check
 HANDOFF_CHECK_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_DIR)
-HANDOFF_CHECK_FILES = scripts/check_handoff.tcl tests/cases/handoff_parent.v constraints/eyrie_frm_views.sdc $(SDC_FILES)
+HANDOFF_CHECK_FILES = scripts/check_handoff.tcl tools/timing_views.tcl tests/cases/handoff_parent.v constraints/eyrie_frm_views.sdc $(SDC_FILES)
 HANDOFF_CHECKS = $(addprefix func/,$(HANDOFF_CORNERS)) $(addprefix shift/,$(HANDOFF_CORNERS))
 
 .PHONY: check-handoff test-check-handoff

@@ -31,6 +31,7 @@ read_db $::env(FLOW_DIR)/final/$design.odb
 read_liberty $cell_lib
 read_liberty $::env(SRAM_LIB)
 set_thread_count $::env(NUM_CORES)
+source tools/timing_views.tcl
 
 # The tool's own title line gives way to one that names the target, so that
 # the committed copies match the views built here.

@@ -132,6 +132,7 @@ if {$side eq "block"} {
   read_db $::env(FLOW_DIR)/final/$design.odb
   read_liberty $cell_lib
   read_liberty $::env(SRAM_LIB)
+  source tools/timing_views.tcl
   read_spef $spef
   set ::clock_tree_built 1
   read_sdc constraints/eyrie_frm_views.sdc
@@ -170,6 +171,7 @@ read_lef $lef
 read_liberty $liberty
 read_verilog tests/cases/handoff_parent.v
 link_design eyrie_chip
+source tools/timing_views.tcl
 read_sdc $constraints
 
 # pins of the abstract
