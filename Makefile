@@ -14,6 +14,12 @@ SIGNOFF_RUN ?= build/eco/$(ECO_NAME)/signoff/parasitics
 override ECO_BASE = $(FLOW_DIR)/11_function.odb
 endif
 
+# Releases 2.0 and later check the routed layout's slew with sign-off's timer
+# between the ECO and the antenna round (lp/level.mk).
+ifdef LP_LEVEL
+ANTENNA_BASE = $(FLOW_DIR)/11_slew.odb
+endif
+
 # layout flow of the frozen design, release 1.0, through GDS
 include flow/flow.mk
 

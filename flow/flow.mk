@@ -162,8 +162,10 @@ define antenna_check
 	grep '^antenna check: ' $(ANTENNA_DIR)/check$(1).log || { echo "antenna check gave no count"; exit 1; }
 endef
 
+# A release may put a stage of its own between the ECO and this round.
+ANTENNA_BASE ?= $(FLOW_DIR)/11_eco.odb
 antenna: $(FLOW_DIR)/11_antenna.odb
-$(FLOW_DIR)/11_antenna.odb: $(FLOW_DIR)/11_eco.odb $(call content,$(ANTENNA_SOURCES))
+$(FLOW_DIR)/11_antenna.odb: $(ANTENNA_BASE) $(call content,$(ANTENNA_SOURCES))
 	@echo "stage 11_antenna"
 	@rm -rf $(ANTENNA_DIR) && mkdir -p $(ANTENNA_DIR) && cp $< $(ANTENNA_DIR)/round0.odb
 	@for round in 0 1 2 3; do \

@@ -90,3 +90,49 @@ test-ir-measured: $(CHECK_LAYOUT) scripts/ir_measured.tcl $(IR_CONFIG_FILES) $(I
 	$(call damaged_session,scripts/ir_measured.tcl,$(IR_DAMAGE),$(IR_DIR)/ir_measured_damage.log,measured IR check)
 
 LEVEL_OWN_CHECKS += ir-measured test-ir-measured
+
+# slew round
+# The router's timer reads the slew at the end of a long wire well under
+# sign-off's timer on the same parasitics, and the ECO stage then passes nets
+# that sign-off finds over 0.75 ns at ss. OpenROAD's timer checks the routed
+# DEF, and each net that it finds over the limit gets a buffer halfway and is
+# routed again, for up to three rounds.
+SLEW_SOURCES = flow/slew_check.tcl flow/slew_eco.tcl flow/write_def.tcl flow/settings.tcl $(SDC_FILES)
+SLEW_CHECK = openroad -exit -no_splash flow/slew_check.tcl
+SLEW_DIR = $(FLOW_DIR)/slew
+
+# $(call slew_check,ROUND,FOLDER,ENVIRONMENT)
+define slew_check
+	DEF_IN=$(2)/round$(1).odb DEF_OUT=$(2)/round$(1).def $(PNR) flow/write_def.tcl \
+	  > $(2)/def$(1).log 2>&1 || { tail -20 $(2)/def$(1).log; exit 1; }; \
+	SLEW_DEF=$(2)/round$(1).def SLEW_SPEF=$(2)/round$(1).spef SLEW_PINS=$(2)/pins$(1).txt $(3) $(SLEW_CHECK) \
+	  > $(2)/check$(1).log 2>&1 || { grep '^Error' $(2)/check$(1).log || tail -20 $(2)/check$(1).log; exit 1; }; \
+	grep '^slew check: ' $(2)/check$(1).log || { echo "slew check gave no count"; exit 1; }
+endef
+
+$(FLOW_DIR)/11_slew.odb: $(FLOW_DIR)/11_eco.odb $(call content,$(SLEW_SOURCES))
+	@echo "stage 11_slew"
+	@mkdir -p $(LOG_DIR)
+	@rm -rf $(SLEW_DIR) && mkdir -p $(SLEW_DIR) && cp $< $(SLEW_DIR)/round0.odb
+	@for round in 0 1 2 3; do \
+	  $(call slew_check,$$round,$(SLEW_DIR)); \
+	  if [ ! -s $(SLEW_DIR)/pins$$round.txt ]; then \
+	    cp $(SLEW_DIR)/round$$round.odb $@; echo "slew: clean after $$round rounds" | tee $(LOG_DIR)/11_slew.log; exit 0; \
+	  fi; \
+	  [ $$round -lt 3 ] || { echo "slew: pins still over the limit after 3 rounds"; exit 1; }; \
+	  SLEW_IN=$(SLEW_DIR)/round$$round.odb SLEW_OUT=$(SLEW_DIR)/round$$((round + 1)).odb \
+	    SLEW_PINS=$(SLEW_DIR)/pins$$round.txt SLEW_DIR=$(SLEW_DIR) $(PNR) flow/slew_eco.tcl \
+	    > $(SLEW_DIR)/eco$$round.log 2>&1 || { tail -20 $(SLEW_DIR)/eco$$round.log; exit 1; }; \
+	  grep '^slew eco: ' $(SLEW_DIR)/eco$$round.log; \
+	done
+
+# The check must find pins on the ECO's layout under a limit of 0.3 ns.
+SLEW_DAMAGE = tests/cases/slew_damage.tcl
+.PHONY: test-slew-check
+test-slew-check: $(FLOW_DIR)/11_eco.odb $(SLEW_SOURCES) $(SLEW_DAMAGE)
+	@rm -rf $(SLEW_DIR)_test && mkdir -p $(SLEW_DIR)_test && cp $< $(SLEW_DIR)_test/round0.odb
+	@$(call slew_check,0,$(SLEW_DIR)_test,CHECK_DAMAGE=$(SLEW_DAMAGE))
+	@test -s $(SLEW_DIR)_test/pins0.txt || { echo "slew check found nothing under $(SLEW_DAMAGE)"; exit 1; }
+	@echo "slew check: fails on $(SLEW_DAMAGE) as expected"
+
+LEVEL_OWN_CHECKS += test-slew-check

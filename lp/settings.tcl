@@ -45,3 +45,6 @@ set ::env(CLOCK_BALANCE_STEP) 6
 set ::env(CLOCK_BALANCE_CELL) sky130_fd_sc_hd__clkbuf_2
 set ::env(CLOCK_BALANCE_WINDOW) 0.13
 set ::env(CLOCK_BALANCE_ROUNDS) 6
+
+# slew round after the ECO (lp/level.mk)
+set ::env(SLEW_BUFFER) sky130_fd_sc_hd__buf_8
