@@ -322,7 +322,10 @@ Views
 views of the final layout into build/speed/flow/handoff,
 and views/README.rst describes each file. The timing models and the abstract
 are also committed in views/, and the whole sign-off run holds them to the
-views rebuilt from the layout.
+views rebuilt from the layout. The models time each input of a gate on its
+own, as sign-off's timer does. Where one port reaches two inputs of a gate,
+the model writer would otherwise count both as switching together, which
+made an input's hold up to 39 ps pessimistic in a parent (run r27).
 
 ====================  =======================================  =======================
 view                  content                                  corners
@@ -332,7 +335,8 @@ GDS                   the whole layout, SRAMs merged, pins
 abstract LEF          outline, pins and blockages
 Liberty               timing models of modes func and shift,   ss_100C_1v60,
                       written without the ports' driving cell  tt_025C_1v80,
-                      and load, one corner a session           ff_n40C_1v95
+                      and load, one corner a session, each     ff_n40C_1v95
+                      gate input timed on its own
 netlists              the final netlist, with and without
                       supply pins
 SPEF                  parasitics of sign-off's extraction      each of the three

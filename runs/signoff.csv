@@ -31,19 +31,19 @@ eyrie_frm_91,timed_endpoints,37252
 eyrie_frm_91,wire_length_um,2.01706e+06
 eyrie_frm_lp,bench_carrier_mbps,1200
 eyrie_frm_lp,bench_stop_restart_cycles,43328
-eyrie_frm_lp,cell_area_um2,313323
+eyrie_frm_lp,cell_area_um2,308697
 eyrie_frm_lp,core_area_um2,5.78054e+06
 eyrie_frm_lp,die_area_um2,5.88938e+06
 eyrie_frm_lp,excepted_endpoints,12724
 eyrie_frm_lp,exceptions,25
-eyrie_frm_lp,hold_slack_ns,0.051816
+eyrie_frm_lp,hold_slack_ns,0.05393
 eyrie_frm_lp,max_delays_ns,12
 eyrie_frm_lp,period_ns,12
-eyrie_frm_lp,power_mw,64.2342
-eyrie_frm_lp,setup_slack_ns,0.538038
+eyrie_frm_lp,power_mw,64.1489
+eyrie_frm_lp,setup_slack_ns,0.575755
 eyrie_frm_lp,synth_cells,18465
 eyrie_frm_lp,timed_endpoints,37248
-eyrie_frm_lp,wire_length_um,1.91997e+06
+eyrie_frm_lp,wire_length_um,1.91852e+06
 eyrie_frm_lp2,bench_carrier_mbps,1200
 eyrie_frm_lp2,bench_stop_restart_cycles,43328
 eyrie_frm_lp2,cell_area_um2,326796

@@ -46,9 +46,9 @@ speed-flow: speed-sources views
 speed-picture: speed-flow
 	$(MAKE) --no-print-directory $(speed_level) picture-final
 
-# Release 2.0 rebuilt from this checkout: its final DEF must be run r24's,
+# Release 2.0 rebuilt from this checkout: its final DEF must be run r27's,
 # and its lock, design and bench checks pass.
-LP_FINAL_SHA256 = 0e7b0c746d14624d8fb4b109000da2de2c8fca0f43a212cf27f710c977201a5a
+LP_FINAL_SHA256 = 67ab5592295cdd7fa8cb4698f9f21769dc019d4a255c91f5c5035e9535ade9f1
 .PHONY: rebuild-2.0 lp-digest
 lp-digest: lp-flow
 	@digest=$$(sha256sum $(LP_DIR)/flow/final/$(DESIGN_NAME).def | cut -d' ' -f1); \
@@ -59,9 +59,9 @@ lp-digest: lp-flow
 rebuild-2.0: lp-digest
 	signoff run $(LP_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/rebuild_2_0
 
-# Release 3.0 rebuilt from this checkout: its final DEF must be run r24's,
+# Release 3.0 rebuilt from this checkout: its final DEF must be run r27's,
 # and its lock, design and bench checks pass.
-SPEED_FINAL_SHA256 = 604a30c31ca40ae1206b14a0c0851c7133f9698396c57baf021ad86ef0e549a1
+SPEED_FINAL_SHA256 = 086799d54f9a46f2566a1786893f3ffbf734dec5f1851279c45fe8097608b861
 .PHONY: rebuild-3.0 speed-digest
 speed-digest: speed-flow
 	@digest=$$(sha256sum $(SPEED_DIR)/flow/final/$(DESIGN_NAME).def | cut -d' ' -f1); \
