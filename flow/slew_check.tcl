@@ -25,11 +25,17 @@ with_output_to_variable report {report_check_types -max_slew -violators}
 set violations {}
 foreach line [split $report \n] {
   if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> name]} {
+    # a port's net takes the port's name
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      error "slew check: no pin $name"
+    if {$pin ne ""} {
+      set net [get_full_name [get_nets -of_objects $pin]]
+    } else {
+      set pin [get_ports -quiet $name]
+      set net $name
     }
-    set net [get_full_name [get_nets -of_objects $pin]]
+    if {$pin eq ""} {
+      error "slew check: no pin or port $name"
+    }
     lappend violations [list $net $name [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
   } elseif {[string match "*VIOLATED*" $line]} {
     error "slew check: unparsed line '$line'"
