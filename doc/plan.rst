@@ -644,7 +644,11 @@ and trunk buffer 0.6 to 0.8 ns with the wire, tap 0.3 ns, two levels 0.6 to
 0.8 ns, and the SRAM gate 0.3 ns to its pin. The aim is 3.2 ns or less at ss
 on the sign-off extraction, with skew within 0.6 ns per domain, the SRAM pins
 included. clk_tx, clk_rx and clk_cfg keep the builder's trees, and scan_clk
-reaches the four root muxes through one buffer beside its pin.
+reaches the four root muxes through one buffer beside its pin. The clk_cfg,
+clk_tx and clk_rx muxes take it through a delay cell each
+(clkdlybuf4s50_1), because their short trees would otherwise take scan_clk
+in mode shift up to 1.3 ns ahead of the mean of all registers at ss, where
+sign-off allows 1.2 ns. Release 2.1 has the same cells.
 
 What stays. The die, core, rows, pin order and SRAM places are release 1.2's,
 the registers on the packet-stream ports stand near their north pins as

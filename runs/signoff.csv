@@ -16,19 +16,19 @@ eyrie_frm,timed_endpoints,38092
 eyrie_frm,wire_length_um,1.92136e+06
 eyrie_frm_91,bench_carrier_mbps,1200
 eyrie_frm_91,bench_stop_restart_cycles,47997
-eyrie_frm_91,cell_area_um2,315152
+eyrie_frm_91,cell_area_um2,314070
 eyrie_frm_91,core_area_um2,5.78054e+06
 eyrie_frm_91,die_area_um2,5.88938e+06
 eyrie_frm_91,excepted_endpoints,12732
 eyrie_frm_91,exceptions,25
-eyrie_frm_91,hold_slack_ns,0.069334
+eyrie_frm_91,hold_slack_ns,0.061152
 eyrie_frm_91,max_delays_ns,11
 eyrie_frm_91,period_ns,11
-eyrie_frm_91,power_mw,66.7492
-eyrie_frm_91,setup_slack_ns,0.904924
+eyrie_frm_91,power_mw,66.7386
+eyrie_frm_91,setup_slack_ns,0.465436
 eyrie_frm_91,synth_cells,17918
 eyrie_frm_91,timed_endpoints,37252
-eyrie_frm_91,wire_length_um,2.01706e+06
+eyrie_frm_91,wire_length_um,2.01441e+06
 eyrie_frm_lp,bench_carrier_mbps,1200
 eyrie_frm_lp,bench_stop_restart_cycles,43328
 eyrie_frm_lp,cell_area_um2,308697
