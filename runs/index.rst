@@ -160,4 +160,11 @@ r26    4327fbc   release 2.1's   +0.62     0.00      +0.132    none       0     
                  whole sign-off
                  from an empty
                  build folder
+r27    0ac6095   scan delays,    +0.47     0.00      +0.061    none       0      314,070      r27_shift_skew.rst
+                 hand-off                            (func,                         (cells,
+                 setting, slew                       ff)                            3.0)
+                 round: 2.0 and
+                 3.0 to GDS,
+                 whole sign-off
+                 of each
 =====  ========  ==============  ========  ========  ========  =========  =====  ===========  =================================

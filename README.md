@@ -12,7 +12,7 @@ grade (clk_sys at 11.0 ns).
 
 ![Routed layout](doc/images/eyrie_frm_routed.png)
 
-The picture shows release 3.0's layout of run r25 (`make speed-picture`): the
+The picture shows release 3.0's layout of run r27 (`make speed-picture`): the
 packet buffer on the west of rows A and B, the transmit pair in row A and the
 receive pair in row B on the east, the logic in the bands between them, and
 the clock roots with the clk_cfg registers in the north band under the
@@ -25,8 +25,8 @@ west edge and at its north-east corner (south-east for the flipped bank 1).
 
 Releases 2.0, 2.1 and 3.0 carry a mend of the reset paths of the frozen RTL
 (doc/design_review.rst, RP-1 to RP-9), and each has a layout with it
-(releases 2.0 and 3.0 from run r25, runs/r25_loss_gap.rst; release 2.1 from
-run r26, runs/r26_release_2_1_rtl.rst):
+(releases 2.0 and 3.0 from run r27, runs/r27_shift_skew.rst; release 2.1
+from run r26, runs/r26_release_2_1_rtl.rst):
 
 - A clk_sys reset while clk_tx is held by a stop or a loss does not stall
   s_axis. It takes and discards whole frames within a few cycles of the
@@ -76,44 +76,56 @@ ahead of the tree builder (doc/plan.rst, clk_sys tree), and a small gated
 bank far from its gate gets a clkbuf_16 at its centre. Release 2.1 keeps
 its gate copies and gives its clk_sys root mux a mux2_8 once the trees are
 built. Releases 2.0 and 2.1 give each tie load its own tie cell
-ahead of repair_design, and release 3.0 places its tie cells after it.
+ahead of repair_design, and release 3.0 places its tie cells after it. In
+all three, scan_clk reaches the clk_cfg, clk_tx and clk_rx muxes through a
+delay cell each (lp/scan_delays.tcl), which keeps their registers within
+1.2 ns of the mean arrival in mode shift. After the ECO stage, OpenROAD's
+timer checks the routed DEF's slew at ss, and each net over the limit gets
+a buffer halfway along it (flow/slew_check.tcl, flow/slew_eco.tcl): the
+router's timer reads the slew at the end of a long wire well under
+sign-off's on the same parasitics.
 
 Sign-off of the layouts at this commit, each release's whole run with
-`--record` on its final layout, one at a time, and then its own checks, all
-in run r26's build folder, which the three flows filled from empty at commit
-4327fbc (releases 2.0 and 3.0 gave run r25's DEFs again). Power at
-tt_025C_1v80 on the workload and slack on the sign-off extraction are
-estimates on the typical-only SRAM model; clocks at ss from `make
-check-clocks`:
+`--record` on its final layout, one at a time, and then its own checks.
+Releases 2.0 and 3.0 are run r27's layouts, signed off in r27's build folder
+at commits 87707a8 and 0ac6095 (the README and run texts follow). Release
+2.1's flow gives run r26's final DEF again at this commit, and its figures
+are r26's. Power at tt_025C_1v80 on the workload and slack on the sign-off
+extraction are estimates on the typical-only SRAM model; clocks at ss from
+`make check-clocks`:
 
 | figure | release 2.0 | release 2.1 | release 3.0 |
 |---|---|---|---|
-| layout | run r25 | run r26 | run r25 |
-| final DEF | 0e7b0c74 | 1cc5fdba | 604a30c3 |
-| sign-off verdict | SIGNOFF FAIL, 28 passed; clocks failed on the scan_clk port skew in shift, goals open on the pending power row; with the skew in signoff/pending, a run of clocks, bench, placement, power and goals reads both OPEN | SIGNOFF FAIL, 29 passed; goals failed on power; with that miss in signoff/pending, a run of bench, placement, power and goals reads goals OPEN | SIGNOFF PASS, 31 passed |
-| own checks | all pass but check-handoff (cfg_arvalid's hold 39 ps pessimistic at ss in func, 20 ps allowed; pending) | all pass | all pass |
-| power | 64.23 mW (goal 50.0) | 57.57 mW (goal 55.0) | 66.75 mW (goal 66.8) |
-| setup, hold (func) | +0.538, +0.052 ns (shift hold +0.094) | +0.622, +0.132 ns (shift hold +0.132) | +0.905, +0.069 ns (shift hold +0.101) |
-| scan_clk port skew (shift, ss) | 1.278 ns of 1.2 | 0.636 ns of 1.2 | 1.083 ns of 1.2 |
-| clk_sys insertion, skew | 3.150, 0.399 ns | 3.442, 0.414 ns | 3.121, 0.354 ns |
-| clock slew at tt | 131 ps | 132 ps | 129 ps |
+| layout | run r27 | run r26 | run r27 |
+| final DEF | 67ab5592 | 1cc5fdba | 086799d5 |
+| sign-off verdict | SIGNOFF OPEN, 29 passed; goals open on the pending power row | SIGNOFF FAIL, 29 passed; goals failed on power; with that miss in signoff/pending, a run of bench, placement, power and goals reads goals OPEN | SIGNOFF PASS, 31 passed |
+| own checks | all pass | all pass (hand-off check run again at this commit) | all pass |
+| power | 64.15 mW (goal 50.0) | 57.57 mW (goal 55.0) | 66.74 mW (goal 66.8) |
+| setup, hold (func) | +0.576, +0.054 ns (shift hold +0.117) | +0.622, +0.132 ns (shift hold +0.132) | +0.465, +0.061 ns (shift hold +0.061) |
+| scan_clk port skew (shift, ss) | 0.490 ns of 1.2 | 0.636 ns of 1.2 | 0.392 ns of 1.2 |
+| clk_sys insertion, skew | 3.150, 0.376 ns | 3.442, 0.414 ns | 3.125, 0.369 ns |
+| clock slew at tt | 130 ps | 132 ps | 124 ps |
+| hand-off views in a parent | within 12 ps | within 11 ps | within 12 ps |
 | mutants | 28 of 30 (93.3%), 20 of 20 in control | 28 of 30 (93.3%), 20 of 20 in control | 29 of 30 (96.7%), 20 of 20 in control |
 | planted faults | 13 of 13 | 15 of 15 | 13 of 13 |
 | rtl | 6 of 6 | 7 of 7 (8 compare points on random cycles) | 7 of 7 (26 compare points on random cycles) |
 | stop-restart in sign-off's bench | 43,328 cycles | 43,328 cycles | 47,997 cycles |
-| synthesized, placed cells | 18,465, 26,779 | 18,695, 27,612 | 17,918, 26,485 |
-| cell area, utilization | 313,323 um2, 45.7% | 326,796 um2, 46.0% | 315,152 um2, 45.8% |
+| synthesized, placed cells | 18,465, 26,760 | 18,695, 27,612 | 17,918, 26,434 |
+| cell area, utilization | 308,697 um2, 45.7% | 326,796 um2, 46.0% | 314,070 um2, 45.8% |
 | IR drop, 4 mW a SRAM | 0.13% | 0.12% | 0.13% |
 
 What is open:
 
 - Release 2.1's power goal: 57.57 mW against 55.0 mW (signoff/pending; what
   limits it is in runs r22 and r26). Release 2.0's power goal stays pending
-  at 64.23 mW against 50.0 mW.
-- Release 2.0's scan_clk port skew in mode shift, 1.278 ns against 1.2 ns at
-  ss (signoff/pending): the clk_cfg registers take scan_clk early on run
-  r25's layout. No layout change has been tried.
-- Release 3.0's power is within 0.05 mW of its goal of 66.8 mW.
+  at 64.15 mW against 50.0 mW.
+- Release 3.0's power is within 0.07 mW of its goal of 66.8 mW, and its
+  setup slack fell from +0.905 to +0.465 ns with run r27's layout.
+- The slew round checks mode func at ss alone, where slew is worst; sign-off
+  checks every corner. It mends a net by one buffer halfway along it and
+  gives up after three rounds.
+- Release 2.1 was not signed off again at this commit: its layout is r26's,
+  and of its own checks only the hand-off check was run again.
 - Release 2.1's clk_sys insertion is 3.442 ns against 3.5 ns. It follows the
   tree builder's depth, which follows the placement: 3.266, 3.043, 3.557,
   3.031 and 3.442 ns in runs r22 to r26 with the same tree steps.
@@ -135,17 +147,15 @@ What is open:
   the RTL may move the starts that catch it. About one random start in five
   also fails on the RTL's own Gray pointer assertions before the reset acts;
   the four starts pass.
-- Release 2.0's hand-off model of cfg_arvalid is 39 ps pessimistic in hold
-  at ss in mode func (`make check-handoff`, 20 ps allowed; pending as one of
-  the project's own figures). Release 2.0's views are not handed off.
 
-The layouts before these rebuild at earlier commits: release 2.1's of run
-r25 (final DEF 96b8894e) at commit 3b41eb1, run r24's (ad16c0b9, f73d2cce
+The layouts before these rebuild at earlier commits: run r25's of releases
+2.0 and 3.0 (final DEFs 0e7b0c74 and 604a30c3) at commit bbb67aa, release
+2.1's of run r25 (96b8894e) at commit 3b41eb1, run r24's (ad16c0b9, f73d2cce
 and d77ea6d7) at commit 621c5f3, run r23's (afa993a7, 0d61c600 and
 c8c6a3e1) at commit 657b51a, release 2.0's of run r16 (7c61e385) and
 release 3.0's of run r19 (87230aaa) at commit bc4002d, releases 2.0 and 3.0
 each with `make rebuild-2.0` and `make rebuild-3.0`. At this commit those
-targets check run r25's digests. The re-timing runs r17 and r21 (`make
+targets check run r27's digests. The re-timing runs r17 and r21 (`make
 retime-2.0`, `make retime-banks`) read release 2.0's layout and were made on
 r16's, at their own commits.
 
@@ -211,8 +221,9 @@ limits it is in runs r22 and r26) and the release run. Known and listed:
 
 ## Release 3.0
 
-Run r25 replaced release 3.0's layout with one that carries the reset-path
-mend (see Reset paths, and the Targets table for its figures). The rest of
+Run r27 replaced release 3.0's layout with one that carries the reset-path
+mend, the scan delay cells and the slew round (see Reset paths, and the
+Targets table for its figures). The rest of
 this section gives run r19's release as it was made.
 
 Release 3.0 is the 91 MHz speed grade: release 2.0's function and SRAM clock
@@ -224,7 +235,7 @@ release run is r19, `make signoff` from an empty build folder on commit
 checks passed and the lock, the goals (power 66.01 mW against 66.8 mW) and
 the record (17 figures) applying. make ended with exit 2 on one own check,
 check-handoff: the hand-off model of cfg_awvalid is 65 ps pessimistic at ss
-against the check's 20 ps (run r20 traced it; run r25's layout passes the
+against the check's 20 ps (run r20 traced it; run r27's layout passes the
 check). Every other own check and
 every failure test passed in r19. The figures below are r19's unless a row
 names another run.
@@ -299,8 +310,9 @@ typical-only SRAM model):
 Building the releases. `make speed-flow` builds release 3.0 through the GDS
 and `make signoff-3.0` signs it off. `make rebuild-3.0` and `make
 rebuild-2.0` rebuild releases 3.0 and 2.0 from this checkout, check their
-final DEFs against run r25's digests (604a30c3 and 0e7b0c74) and run their
-lock, design and bench checks; at commit 621c5f3 the same targets check run
+final DEFs against run r27's digests (086799d5 and 67ab5592) and run their
+lock, design and bench checks; at commit bbb67aa the same targets check run
+r25's layouts (604a30c3 and 0e7b0c74), at commit 621c5f3 run
 r24's layouts (d77ea6d7 and ad16c0b9), at commit 657b51a run
 r23's layouts (c8c6a3e1 and afa993a7), and at commit bc4002d run r19's and
 r16's (87230aaa and 7c61e385). `make signoff-2.0` is
@@ -313,9 +325,9 @@ and bench checks; it was not run again after r24.
 
 ## Release 2.0
 
-Run r25 replaced release 2.0's layout with one that carries the reset-path
+Run r27 replaced release 2.0's layout with one that carries the reset-path
 mend, release 3.0's clk_sys trunk and its clock buffers for small gated
-banks (see Reset paths). The rest of this section gives run r16's release as
+banks, the scan delay cells and the slew round (see Reset paths). The rest of this section gives run r16's release as
 it was made.
 
 Release 2.0 is the low-power derivative: exactly release 1.2's function, cycle
@@ -480,40 +492,40 @@ rebuild to r09's digests; the rest of r09 was not run again.
 
 ## Targets and results
 
-Release 3.0, its layout of run r25 (with the reset-path mend, final DEF
-604a30c3), signed off again and its own checks run in run r26's build
-folder, unless a row names another run; its limits are the 91 MHz grade's.
+Release 3.0, its layout of run r27 (final DEF 086799d5), signed off and its
+own checks run in run r27's build folder, unless a row names another run;
+its limits are the 91 MHz grade's.
 
 | target | specification | measured (release 3.0) | run | status |
 |---|---|---|---|---|
-| setup slack, every mode and corner, extracted, 5% OCV | 0 ns or more at clk_sys 11.0 ns | +0.905 ns (func, ss_100C_1v60); shift +10.521 ns | r26 | met |
-| hold slack, every mode and corner | 0 ns or more | +0.069 ns (func, ff_n40C_1v95); shift +0.101 ns | r26 | met |
-| recovery and removal on every asynchronous reset pin | met at both corners | met in every mode and corner (sign-off slack) | r26 | met |
-| clock skew in each functional domain, SRAM pins included | 0.6 ns | clk_sys 0.354, clk_cfg 0.117, clk_tx 0.202, clk_rx 0.141 ns at ss, on the sign-off extraction | r26, check-clocks | met |
-| insertion delay | 3.5 ns (the grade's plan aims at 3.2 ns for clk_sys); clk_cfg 4.0 ns from the clk_sys pin | clk_sys 3.121 ns, clk_cfg 3.764, clk_tx 1.943, clk_rx 2.181 ns at ss, on the sign-off extraction | r26, check-clocks | met |
-| clock slew | 150 ps at the typical corner; 0.75 ns in the constraints | 129 ps | r26, clocks | met |
-| port skew at port registers | sign-off's limits | clk_sys 0.19 ns of 0.5 in func; scan_clk 1.08 ns of 1.2 in shift | r26, clocks | met |
-| outline | 46% in a 2:1 rectangle, long side north; die 5.83 to 5.95 mm2 | die 5.889 mm2, 45.8%; pins, rows and SRAM places as in release 1.2 | r26, goals | met |
-| signals on met1 to met4, power on met4 and met5 | no other layer | as specified | r26, routing | met |
-| static IR drop | 3% per rail, 4 mW per SRAM | 0.13% (2.33 mV); at the SRAMs' measured power 0.12% on VDD and VSS (`make ir-measured`) | r26 | met |
-| DRC, LVS, antennas, routing | clean | 0 DRC errors, LVS clean, 0 antenna nets, 0 router violations | r26 | met |
-| equivalence of the final netlist | proved | sign-off's equiv and rtl pass; `make equiv-final` proves the final netlist equal to release 3.0's RTL, exit 0 | r26 | met |
-| crossings | every crossing listed with its scheme | 18 of 18; the soft and loss resets into the modem clocks and rst_cfg_n into clk_sys meet synchronizers, and the quiet pulses' crossing, listed as scheme other, is printed as not verified | r26 | met |
-| function against release 2.0 | the same at the ports | the locked bench passes unchanged at `+period_ns=11`; `make speed-equiv-releases` proves the three changed units equal to release 2.0's (exit 0) | r26 | met by unit |
-| bench runs at 11 ns | all pass | 18 of 18 on RTL; gatesim on the synthesized and final netlists (24 of 24); `rx_overflow_loss` passes on its seed; the reset-path benches pass | r26 | met |
-| the bench's clk_sys-cycle bounds at 11 ns | under each bound | stop-restart 44,733 to 48,342 of 50,000 (within 5%), restart 2,993 of 4,000, s_axis stall 270 of 1,500 | r26, speed-margins | met |
-| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | r26 | met |
-| mutants | 85%, 70% in control | 29 of 30 (96.7%), 20 of 20 in control, with the loss-hold bench as an extra bench | r26 | met |
-| planted faults | each caught | 13 of 13 | r26 | met |
-| SRAM clock gates | each macro pin clocked exactly in its selected cycles | 16 gates, each driving its pin alone within 20 um; `make lp-gate-check` on release 3.0's frm_sram | r26 | met |
-| carrier throughput | at least 1,200 Mb/s | 1,200 Mb/s (workload run at 11 ns) | r26 | met |
-| scan | eight chains, shift through every chain | 8 chains of 705 to 706 flops; every chain shifts on the final netlist | r26, scan-shift | met |
-| control outputs after reset, four states | none unknown | none, on RTL and the final netlist (the run's own clk_sys of 12 ns) | r26, reset-x | met |
-| stop-restart run | under 50,000 clk_sys cycles; passes on RTL and the final netlist | ten seeds on release 3.0's RTL at 11 ns in 44,733 to 48,342 cycles; seed 2 passes on the final netlist; 47,997 in sign-off's bench | r26, stop-restart | met |
-| hand-off views | views that a parent can read, modes func and shift | within 13 ps of the block's port slack in a parent at every corner in both modes (20 ps allowed) | r26, check-handoff | met |
-| size | ceiling 72,000 cells | 17,918 synthesized, 26,485 placed, 315,152 um2 of cells | r26 | met |
-| power (workload run at 11 ns, typical corner) | release 3.0's goal: at most 66.8 mW | 66.75 mW, 38.07 mW of it the SRAMs (32.00 added by sign-off), 10.95 the clock trees (estimate) | r26 | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS eyrie_frm_91, 31 checks passed, lock, goals and rebuilt views applying (a run with `--record`, so the record check writes the rows) | r26 | met |
+| setup slack, every mode and corner, extracted, 5% OCV | 0 ns or more at clk_sys 11.0 ns | +0.465 ns (func, ss_100C_1v60); shift +10.469 ns | r27 | met |
+| hold slack, every mode and corner | 0 ns or more | +0.061 ns (func, ff_n40C_1v95); shift +0.061 ns | r27 | met |
+| recovery and removal on every asynchronous reset pin | met at both corners | met in every mode and corner (sign-off slack) | r27 | met |
+| clock skew in each functional domain, SRAM pins included | 0.6 ns | clk_sys 0.369, clk_cfg 0.127, clk_tx 0.202, clk_rx 0.129 ns at ss, on the sign-off extraction | r27, check-clocks | met |
+| insertion delay | 3.5 ns (the grade's plan aims at 3.2 ns for clk_sys); clk_cfg 4.0 ns from the clk_sys pin | clk_sys 3.125 ns, clk_cfg 3.779, clk_tx 1.937, clk_rx 2.165 ns at ss, on the sign-off extraction | r27, check-clocks | met |
+| clock slew | 150 ps at the typical corner; 0.75 ns in the constraints | 124 ps | r27, clocks | met |
+| port skew at port registers | sign-off's limits | clk_sys 0.19 ns of 0.5 in func; scan_clk 0.39 ns of 1.2 in shift | r27, clocks | met |
+| outline | 46% in a 2:1 rectangle, long side north; die 5.83 to 5.95 mm2 | die 5.889 mm2, 45.8%; pins, rows and SRAM places as in release 1.2 | r27, goals | met |
+| signals on met1 to met4, power on met4 and met5 | no other layer | as specified | r27, routing | met |
+| static IR drop | 3% per rail, 4 mW per SRAM | 0.13% (2.33 mV); at the SRAMs' measured power 0.12% on VDD and VSS (`make ir-measured`) | r27 | met |
+| DRC, LVS, antennas, routing | clean | 0 DRC errors, LVS clean, 0 antenna nets, 0 router violations | r27 | met |
+| equivalence of the final netlist | proved | sign-off's equiv and rtl pass; `make equiv-final` proves the final netlist equal to release 3.0's RTL, exit 0 | r27 | met |
+| crossings | every crossing listed with its scheme | 18 of 18; the soft and loss resets into the modem clocks and rst_cfg_n into clk_sys meet synchronizers, and the quiet pulses' crossing, listed as scheme other, is printed as not verified | r27 | met |
+| function against release 2.0 | the same at the ports | the locked bench passes unchanged at `+period_ns=11`; `make speed-equiv-releases` proves the three changed units equal to release 2.0's (exit 0) | r27 | met by unit |
+| bench runs at 11 ns | all pass | 18 of 18 on RTL; gatesim on the synthesized and final netlists (24 of 24); `rx_overflow_loss` passes on its seed; the reset-path benches pass | r27 | met |
+| the bench's clk_sys-cycle bounds at 11 ns | under each bound | stop-restart 44,733 to 48,342 of 50,000 (within 5%), restart 2,993 of 4,000, s_axis stall 270 of 1,500 | r27, speed-margins | met |
+| coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | r27 | met |
+| mutants | 85%, 70% in control | 29 of 30 (96.7%), 20 of 20 in control, with the loss-hold bench as an extra bench | r27 | met |
+| planted faults | each caught | 13 of 13 | r27 | met |
+| SRAM clock gates | each macro pin clocked exactly in its selected cycles | 16 gates, each driving its pin alone within 20 um; `make lp-gate-check` on release 3.0's frm_sram | r27 | met |
+| carrier throughput | at least 1,200 Mb/s | 1,200 Mb/s (workload run at 11 ns) | r27 | met |
+| scan | eight chains, shift through every chain | 8 chains of 705 to 706 flops; every chain shifts on the final netlist | r27, scan-shift | met |
+| control outputs after reset, four states | none unknown | none, on RTL and the final netlist (the run's own clk_sys of 12 ns) | r27, reset-x | met |
+| stop-restart run | under 50,000 clk_sys cycles; passes on RTL and the final netlist | ten seeds on release 3.0's RTL at 11 ns in 44,733 to 48,342 cycles; seed 2 passes on the final netlist; 47,997 in sign-off's bench | r27, stop-restart | met |
+| hand-off views | views that a parent can read, modes func and shift | within 12 ps of the block's port slack in a parent at every corner in both modes (20 ps allowed) | r27, check-handoff | met |
+| size | ceiling 72,000 cells | 17,918 synthesized, 26,434 placed, 314,070 um2 of cells | r27 | met |
+| power (workload run at 11 ns, typical corner) | release 3.0's goal: at most 66.8 mW | 66.74 mW, 38.07 mW of it the SRAMs (32.00 added by sign-off), 10.94 the clock trees (estimate) | r27 | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS eyrie_frm_91, 31 checks passed, lock, goals and rebuilt views applying (a run with `--record`, so the record check writes the rows) | r27 | met |
 
 Slack, power and IR-drop figures rest on the typical-only SRAM model and are
 estimates.
@@ -531,10 +543,11 @@ exception, and the 91 MHz grade's from one clk_sys period; the flow from
 synthesis to GDS (scan flops and eight chains with lockup latches, clock
 trees with the clk_cfg divider at the clk_sys root and, in releases 2.0 and
 3.0, a clk_sys trunk laid out ahead of the tree builder, repair in both modes and
-corners, routing on met1 to met4, an ECO stage and an antenna round on the
-routed layout, fill and the GDS merge); release 1.0's layout, the functional
+corners, routing on met1 to met4, an ECO stage, in releases 2.0 and later a
+slew round checked by OpenROAD's timer, and an antenna round on the routed
+layout, fill and the GDS merge); release 1.0's layout, the functional
 ECOs of releases 1.1 and 1.2 rebuilt from this checkout to their digests;
-releases 2.0, 2.1 and 3.0 laid out again with the mend (runs r25 and r26); release
+releases 2.0, 2.1 and 3.0 laid out again with the mend (runs r26 and r27); release
 3.0's RTL patch, its layout, configuration and own checks; the hand-off views of release 3.0 in modes func and shift and
 their check in a parent design; the project's own checks (floorplan and
 scan, supply layers, scan shift, four-state reset, the model's self-test,
@@ -552,14 +565,11 @@ resets/rtl.patch for release 2.0, speed/rtl.patch for release 3.0 and
 lp2/rtl.patch for release 2.1 (each on release 2.0's sources), applied by
 make to a copy.
 
-Open: signoff/pending holds release 2.0's power goal (64.23 mW in run r25,
+Open: signoff/pending holds release 2.0's power goal (64.15 mW in run r27,
 63.14 mW in r16, against 50.0 mW after three attempts, run r13; what limits
-it is in the release 2.0 section), release 2.0's scan_clk port skew in mode
-shift (1.278 ns against 1.2 ns on run r25's layout, not yet worked on),
-release 2.1's power goal (57.57 mW against 55.0 mW in run r26; what limits
-it is in runs r22 and r26), and, as one of the project's own figures,
-release 2.0's hand-off model of cfg_arvalid (39 ps against the 20 ps of
-`make check-handoff`), so neither release is signed off. These weaknesses
+it is in the release 2.0 section) and release 2.1's power goal (57.57 mW
+against 55.0 mW in run r26; what limits it is in runs r22 and r26), so
+neither release is signed off. These weaknesses
 are known and listed:
 
 - `make speed-rx-overflow-loss` (release 1.2's run `rx_overflow_loss` at 11
@@ -597,7 +607,7 @@ are known and listed:
   pins the releases differ only at the sixteen clock pins. The whole design
   with the model was undecided after 20 minutes (exit 2). Release 3.0 against
   2.0 is proved for the three units that it changes.
-- Mutants, run r26's sign-off runs: 29 of 30 and 20 of 20 in control logic
+- Mutants, run r27's sign-off runs: 29 of 30 and 20 of 20 in control logic
   in release 3.0, 28 of 30 and 20 of 20 in release 2.0, each with the
   loss-hold bench as an extra bench (sign-off counts extra benches except at
   `--release`, which no make target uses). The survivors are the transmit
