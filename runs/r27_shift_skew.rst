@@ -80,7 +80,8 @@ Sign-off
 --------
 
 Each release's whole run with ``--record``, one at a time (release 2.0 at
-commit 87707a8, 48 minutes; release 3.0 at 0ac6095, 47 minutes):
+commit 1a0d254, 56 minutes; release 3.0 at 87707a8, 48 minutes), with
+the release's own checks after it:
 
    SIGNOFF OPEN eyrie_frm_lp (not signed off): 29 passed; open: goals;
    not applicable: frozen, rebuilt, levels, record

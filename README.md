@@ -88,7 +88,9 @@ sign-off's on the same parasitics.
 Sign-off of the layouts at this commit, each release's whole run with
 `--record` on its final layout, one at a time, and then its own checks.
 Releases 2.0 and 3.0 are run r27's layouts, signed off in r27's build folder
-at commits 87707a8 and 0ac6095 (the README and run texts follow). Release
+at commits 1a0d254 and 87707a8, whose figures commits 87707a8 and 0ac6095
+record (later commits change the slew check's handling of ports, which
+rebuilds the same DEFs, and the README and run texts). Release
 2.1's flow gives run r26's final DEF again at this commit, and its figures
 are r26's. Power at tt_025C_1v80 on the workload and slack on the sign-off
 extraction are estimates on the typical-only SRAM model; clocks at ss from
