@@ -696,8 +696,9 @@ connected), equivalence of the placed netlist with the RTL, `signoff run
 together with its tests on damaged layouts, and the reset-path benches on
 the RTL of releases 2.0, 2.1 and 3.0 with and without their mend (`make
 resets-checks`). CI does not build the released layout. On a clean clone
-of commit 3dd9e4f with an empty HOME, `.ci/run` passed in 8 minutes 20
-seconds, and `make signoff` then ended SIGNOFF OPEN eyrie_frm_lp2 with 29
+of commit d4c7fb0 with an empty HOME, `.ci/run` passed in 9 minutes 41
+seconds. On a clean clone of commit 3dd9e4f, before run r27, `make signoff`
+ended SIGNOFF OPEN eyrie_frm_lp2 with 29
 checks passed, record 17 of 17 and goals open on the pending power row
 (lock not applicable outside the project's own folder), its own checks all
 passing, make exit 0, in 50 minutes.
